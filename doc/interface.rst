@@ -59,7 +59,9 @@ Port                 Dir    Width    Function
 
 At most one burst is outstanding per window row, and read data must return in
 address order. A burst never crosses a 4 KB boundary. ``m_axi_rlast`` is checked
-against the burst length, and a mismatch sets ``IRQ_STATUS.AXI_ERROR``.
+against the burst length, and a mismatch sets ``IRQ_STATUS.AXI_ERROR``. The
+beats of a burst are counted against its ARLEN, so an early or missing RLAST
+changes no data.
 
 3.2 Compositor stream
 ---------------------
@@ -132,7 +134,8 @@ Port                 Dir    Width    Function
 ===================  =====  =======  =========================================================
 
 The slave takes a write when it has both the address and the data, and answers
-each write and each read before it takes the next of that kind. A read and a
+each write and each read before it takes the next of that kind. A write changes
+only the bytes whose strobe is high. A read and a
 write accepted in the same ``clk_lite`` cycle to one address return the old
 value to the read.
 
@@ -168,7 +171,7 @@ Address    Name                Access  Reset
 0x20       TERRAIN_BASE        RW      0
 0x24       TERRAIN_PITCH       RW      0x2000
 0x28       FOCAL               RW      0x0400
-0x2C       INV_FOCAL           RW      0x4000
+0x2C       INV_FOCAL           RW      0x0400
 0x30       PITCH_GAIN          RW      0
 0x34       COLUMN_STEP         RW      37
 0x38       EYE_OFFSET          RW      0
@@ -200,7 +203,7 @@ STEP_COUNT          31:0    STEPS               steps retired by all partitions 
 MARCH_CYCLES        31:0    CYCLES              ``clk`` cycles from the last frame's first descriptor to its end token
 TERRAIN_BASE        31:4    BASE                byte address of window post (0, 0)
 TERRAIN_PITCH       15:4    PITCH               bytes between window rows
-FOCAL               15:0    F                   u8.8 rows per (hu per post)
+FOCAL               15:0    F                   u16.8 rows per (hu per post)
 INV_FOCAL           15:0    G                   round(2^20 / F)
 PITCH_GAIN          15:0    GAIN                rows per unit of pitch, u0.16 scaled
 COLUMN_STEP         15:0    STEP                tan(half horizontal field) / 640, times 2^16
@@ -270,4 +273,5 @@ running.
 --------
 
 With both resets asserted the divider also clears, and ``clk_lite_out`` stops
-low. It restarts at the first ``clk`` edge after the later release.
+low. The divider restarts at the first ``clk`` edge after the later release, so
+the first rising edge of ``clk_lite_out`` is the second ``clk`` edge after it.

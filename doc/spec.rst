@@ -103,19 +103,25 @@ from the window's x axis), ``pitch`` an s16 angle in the same unit, ``px`` and
 4.2 Sine and cosine
 -------------------
 
-The cosine ``cy`` and sine ``sy`` of the yaw are s16.14 values from a 14-step
-CORDIC in rotation mode. The yaw is first folded into a quadrant.
+The cosine ``cy`` and sine ``sy`` of the yaw are s16.14 values from a 16-step
+CORDIC in rotation mode, carried with three guard bits. The yaw is first folded
+into a quadrant.
 
-#. ``a = (yaw + 8192) mod 65536``, ``q = a >> 14``, ``z = (a & 16383) - 8192``.
-#. ``x = 9949``, ``y = 0`` (18-bit signed registers).
-#. For ``i = 0`` to ``13``: ``d = +1`` if ``z >= 0`` else ``-1``;
+#. ``a = (yaw + 8192) mod 65536``, ``q = a >> 14``,
+   ``z = ((a & 16383) - 8192) << 3`` (18-bit signed).
+#. ``x = 79594``, ``y = 0`` (19-bit signed registers).
+#. For ``i = 0`` to ``15``: ``d = +1`` if ``z >= 0`` else ``-1``;
    ``x' = x - d (y >>> i)``, ``y' = y + d (x >>> i)``, ``z' = z - d T[i]``.
-#. Quadrant: ``q = 0`` gives ``(cy, sy) = (x, y)``, 1 gives ``(-y, x)``,
-   2 gives ``(-x, -y)``, 3 gives ``(y, -x)``. Each is saturated to s16.
+#. ``xr = (x + 4) >>> 3`` and ``yr = (y + 4) >>> 3``.
+#. Quadrant: ``q = 0`` gives ``(cy, sy) = (xr, yr)``, 1 gives ``(-yr, xr)``,
+   2 gives ``(-xr, -yr)``, 3 gives ``(yr, -xr)``. Each is saturated to s16.
 
-The angle table ``T`` is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20,
-10, 5, 3, 1, which is ``round(atan(2^-i) * 65536 / 2 pi)``. ``>>>`` is an
-arithmetic shift, which rounds towards minus infinity.
+The angle table ``T`` is 65536, 38688, 20442, 10377, 5208, 2607, 1304, 652,
+326, 163, 81, 41, 20, 10, 5, 3, which is ``round(atan(2^-i) * 2^19 / 2 pi)``,
+and 79594 is ``2^17`` times the inverse gain of the 16 steps. ``>>>`` is an
+arithmetic shift, which rounds towards minus infinity. The result is within 2
+LSB of the exact cosine and sine at every yaw, where a 14-step CORDIC without
+guard bits is off by up to 10 LSB.
 
 4.3 Frame constants
 -------------------
@@ -132,13 +138,14 @@ Constant                Value
 ``x0[e]``               ``(px << 8) - ox`` for eye 0 (left), ``(px << 8) + ox`` for eye 1 (right)
 ``y0[e]``               ``(py << 8) - oy`` for eye 0, ``(py << 8) + oy`` for eye 1
 ``he``                  ``height``
-``c``                   ``sat12(512 + ((pitch * PITCH_GAIN) >>> 16))``
+``c``                   ``sat12(512 - ((pitch * PITCH_GAIN) >>> 16))``
 ``Khe``                 ``F * he`` (u36.12 in rows x hu / 16, unsigned)
 ``S0``                  ``sat24(-c * G)``
 ======================  ==============================================================================
 
 The right-hand vector of the view is ``(sy, -cy)``. ``sat12`` and ``sat24``
-saturate to the signed range of that width.
+saturate to the signed range of that width. A positive pitch looks up, so the
+centre row moves down the display.
 
 4.4 Ray directions
 ------------------
@@ -153,8 +160,10 @@ accumulators with 30 fraction bits.
 #. ``Dx_{j+1} = Dx_j + sx``, ``Dy_{j+1} = Dy_j + sy'``.
 #. ``dx_j = sat16(Dx_j >>> 16)``, ``dy_j = sat16(Dy_j >>> 16)``.
 
-Both eyes use the same directions. The descriptor of column ``j`` of eye ``e``
-carries ``e``, ``j``, ``dx_j`` and ``dy_j``. Descriptors are sent in the order
+The accumulators wrap in 32 bits, so ``sat16`` never acts. A ``COLUMN_STEP``
+above 177 can wrap the outer columns' directions. Both eyes use the same
+directions. The descriptor of column ``j`` of eye ``e`` carries ``e``, ``j``,
+``dx_j`` and ``dy_j``. Descriptors are sent in the order
 eye 0 columns 0 to 1,279, then eye 1 columns 0 to 1,279.
 
 5 March
@@ -165,8 +174,9 @@ eye 0 columns 0 to 1,279, then eye 1 columns 0 to 1,279.
 
 A ray of eye ``e`` starts at depth ``r_0 = 1 << RANGE_START_SHIFT`` and position
 ``x_0 = x0[e] + (dx << RANGE_START_SHIFT)``, ``y_0 = y0[e] + (dy <<
-RANGE_START_SHIFT)``. Its step count ``k`` starts at 0 and its horizon ``H`` at
-0.
+RANGE_START_SHIFT)``, each wrapped to s26.18. Its step count ``k`` starts at 0
+and its horizon ``H`` at 0. A position inside the window cannot overflow in
+later steps.
 
 5.2 Sample
 ----------
@@ -194,9 +204,10 @@ block ``(xi >> 3, yi >> 3)`` (section 6.2).
 #. Otherwise, with ``cl = ray - hs``: ``e = 0`` if ``cl <= 0`` or
    ``cl >> CLEAR_SHIFT`` is 0, else ``e = min(6, floor(log2(cl >> CLEAR_SHIFT)))``.
 
-The step is ``2^e`` minimum steps, from 1/16 post to 8 posts. The update needs no
-multiplier: ``x_{k+1} = x_k + (dx << e)``, ``y_{k+1} = y_k + (dy << e)``,
-``r_{k+1} = r_k + (1 << e)`` and ``k + 1``.
+``ray``, ``far`` and ``cl`` are held in 29 bits signed, which none of them
+overflows. The step is ``2^e`` minimum steps, from 1/16 post to 8 posts. The
+update needs no multiplier: ``x_{k+1} = x_k + (dx << e)``,
+``y_{k+1} = y_k + (dy << e)``, ``r_{k+1} = r_k + (1 << e)`` and ``k + 1``.
 
 Because ``S`` comes from step ``k - 2``, the horizon projection stays out of the
 7-cycle loop and the image does not depend on the number of rays in flight or
@@ -207,10 +218,12 @@ steps.
 -----------
 
 The ray ends after step ``k`` when any of the following holds. Step ``k`` itself
-is projected in every case.
+is projected in every case. A ray starts outside the window when the integer
+part of ``x_0`` or ``y_0`` lies outside 0 to 62.
 
 #. ``k + 1 = STEP_LIMIT``.
-#. ``r_{k+1} >= RANGE_LIMIT``.
+#. ``r_{k+1} >= RANGE_LIMIT``, with ``r_{k+1}`` compared in 17 bits before it
+   is stored.
 #. The integer part of ``x_{k+1}`` or ``y_{k+1}`` lies outside 0 to 62, so the
    next footprint would leave the window.
 #. The horizon after step ``k - 2`` was 1,024 (never for ``k < 2``).
@@ -329,6 +342,10 @@ The packer keeps one partial group per slot: the pixels of rows ``8g`` to
    ``Hn = 1024``), carrying that group's partial pixels with zero rows above
    ``Hn``. It stands for that group and every group above it.
 
+The last step gives the column-end record also when it does not raise the
+horizon (``Hn = H``). Any other step that does not raise the horizon gives no
+item.
+
 The three kinds go to three queues of four entries. The loop and the occlusion
 pipeline stall together when a step would write to a full queue, and no item is
 lost.
@@ -347,10 +364,14 @@ step count, and each partition adds its own count as the token passes.
 ========
 
 Both chains are valid/ready between flops. Every signal that crosses a partition
-boundary leaves a flop and is captured by a flop. The sender launches a beat in a
-cycle where it sees the receiver's ready high. Each receiver has four entries and
-registers ready low while two or more are full, so the round trip of two cycles
-loses no beat and a hop carries one beat per cycle.
+boundary leaves a flop and is captured by a flop. The sender copies the
+receiver's ready into a flop of its own and launches a beat only in a cycle where
+that copy is high. A beat is valid for exactly one cycle, and the receiver takes
+every beat whatever its ready shows at the time. Each receiver has four entries
+and registers ready low while two or more are full. The sender's copy falls one
+edge after ready, so at most two more beats arrive and fill the last two entries.
+The round trip of two cycles therefore loses no beat, and a hop carries one beat
+per cycle.
 
 7.1 Refill chain
 ----------------
@@ -405,7 +426,7 @@ the next table.
 Kind    Name              Data
 ======  ================  =========================================================================
 0       beat              pixels of rows ``8g`` to ``8g + 7``, row ``8g + i`` in bits ``8i + 7`` to ``8i``
-1       run record        count (1 to 127) in bits 15 to 8, shade in bits 7 to 0; groups ``g`` on
+1       run record        count (1 to 128) in bits 15 to 8, shade in bits 7 to 0; groups ``g`` on
 2       column-end        pixels of group ``g`` (zero for ``g = 128``); groups above ``g`` are 0
 3       end token         steps retired in the frame, bits 31 to 0
 ======  ================  =========================================================================

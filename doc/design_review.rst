@@ -1,0 +1,174 @@
+.. ============================================================================
+.. design_review.rst           Findings against the plan and their fixes
+.. ============================================================================
+
+=======================
+Orkney-SVR plan review
+=======================
+
+1 Findings
+==========
+
+The plan was read against the requirements by readers who had no part in it.
+Each finding below is a concrete case worked through the plan, with the fix
+that the specification now carries and the run that covers it. Bench runs are
+named by their ``+test`` argument, and own scripts by their make target.
+
+.. list-table:: Findings against the first plan
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A slot is refilled at the end step's write-back while the old ray's last
+       two projections are still in the occlusion pipeline. They land in the
+       refilled slot, so the new ray clears against a foreign horizon and
+       loses pixels.
+     - high
+     - Every step carries slot, generation bit and first and last flags down an
+       in-order occlusion pipeline. A write-back with the wrong generation is
+       dropped (specification, section 6.5).
+     - ``short_rays`` (step limits 1 and 2), exactly-once check in every run
+   * - 2
+     - A strict rotation over all slots lets the last partial round cost a whole
+       round. At 10 and 11 rays in flight the workload falls to 3,938 and
+       3,944 steps per 1,000 cycles.
+     - high
+     - Issue the next occupied slot whose previous step was at least 7 cycles
+       earlier (section 6.3).
+     - ``workload``, throughput table of the reference model for 7 to 12 rays
+   * - 3
+     - The end token overtakes the last column's pixels when the frame's last
+       ray ends just before the token is forwarded.
+     - high
+     - A partition forwards the token only when every launched column has sent
+       its column-end record and its queues are empty (section 6.7).
+     - ``last_longest``
+   * - 4
+     - Zero runs of rays that end together are expanded in the partitions and
+       stall the march loops by about 10%.
+     - high
+     - One column-end record per ray, expanded in the top from a queue
+       (section 8.4).
+     - ``workload``
+   * - 5
+     - Registered valid and ready on both sides of a boundary give a four-cycle
+       round trip, so a two-entry receiver drops beats or halves the rate.
+     - high
+     - Flop-to-flop boundary with a two-cycle round trip, four entries and ready
+       low at two (section 7).
+     - ``frames`` (random ``pix_tready``), one beat per cycle in ``workload``
+   * - 6
+     - In shift mode a 0 shifted into a reset synchronizer clears the chains it
+       feeds.
+     - high
+     - With ``test_mode`` high every internal reset comes from its pin, in the
+       top and in each partition (section 9).
+     - scan shift simulation (after scan insertion)
+   * - 7
+     - A one-cycle core event is missed by ``clk_lite`` in about half the
+       frames, and a register command acts twice in the core.
+     - medium
+     - Events are held for two ``clk`` cycles, and commands are taken by an
+       edge detector (section 9).
+     - ``lite_domain``
+   * - 8
+     - A register reset that falls just before the frame-start copy gives a
+       frame a mixture of old, cleared and metastable constants.
+     - medium
+     - The copy waits for a ``clk`` copy of the register domain's reset state
+       (section 8.1).
+     - ``lite_domain``
+   * - 9
+     - The hop hold budget was sized for the easiest hop. The hop from
+       ``u_march1`` to ``u_march2`` shares only the stem and needs 0.4 to
+       0.45 ns.
+     - medium
+     - Partition port budgets sized for that hop, and the top's chain-end
+       registers hang on the branch of the partition they face.
+     - flat timing of the routed design (after routing)
+   * - 10
+     - A window row that starts 16 bytes before a 4 KB boundary crosses it in
+       one burst.
+     - medium
+     - Bursts split at 4 KB boundaries (section 8.2).
+     - ``boundary_4k``
+   * - 11
+     - The SRAM data-input hold was given as the address figure (0.85 ns and
+       0.35 ns), not the Liberty's 1.03 ns and 0.40 ns.
+     - low
+     - Both figures are used in the hold-buffer budget.
+     - hold-buffer share of cell area (after routing)
+   * - 12
+     - About 5,000 scan flops already need 0.32 mm2, so the planned 0.36 mm2
+       of partition cells was too small for a 52% outline.
+     - low
+     - The outline is recomputed from the first synthesis.
+     - first synthesis and placed utilization, in the run records
+
+2 Findings against the revised plan
+===================================
+
+A second reading of the revised plan gave the cases below. The specification
+already carries each fix.
+
+.. list-table:: Findings against the revised plan
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - With the eye at the height of flat ground, one step uncovers rows 0 to
+       511, which is 64 beats from one step. The packer sends one beat per cycle,
+       so the loop stops for about 63 cycles per ray.
+     - high
+     - Whole groups that one step uncovers leave as one run record, expanded in
+       the top like the column-end records (sections 6.6 and 8.4).
+     - ``workload``
+   * - 14
+     - Ray height advanced by shifts of the step is wrong once the horizon
+       rises, because the correction is the slope change times the depth. Rays
+       then take minimum steps over valleys and reach the step limit early.
+     - high
+     - The ray height is ``he + S * r`` from a multiplier that works during the
+       SRAM read, with the slope after step ``k - 2`` (sections 5.3 and 6.4).
+     - every image check against the reference model
+   * - 15
+     - When the last column is filled to row 1,023, the last beat leaves before
+       the end token, so ``pix_tlast`` is never sent.
+     - high
+     - ``pix_tlast`` marks the 327,680th beat counted at the port, and the token
+       only releases the next refill (section 8.4).
+     - ``last_longest``
+   * - 16
+     - An asynchronous register reset that falls 1 ns before the frame-start
+       copy changes the constants while they are copied, and timing analysis
+       does not cover that path.
+     - medium
+     - ``lite_rst_n`` is synchronized to ``clk``, the copy stops first and the
+       registers clear two cycles later (section 9).
+     - ``lite_domain``, ``resets``
+   * - 17
+     - A core reset alone clears the divider as the gate's latch closes, which
+       can glitch ``clk_lite_out`` and then stops it during the reset.
+     - medium
+     - The divider clears only while both resets are asserted, and each reset
+       has a stated minimum length (interface, section 6).
+     - ``resets``
+   * - 18
+     - Run and column-end records of rays that end together arrive in bursts of
+       2 x 4 x ``N`` records, up to 96 at 12 rays in flight. A queue of 48
+       records fills, the pixel chain backs up and the loops stall for about a
+       tenth of each round.
+     - high
+     - The two staging SRAMs also serve as a 512-record queue once the posts
+       have been sent (section 8.3).
+     - ``workload``
