@@ -280,8 +280,8 @@ finished.
 
 The ray-context array has ``N`` slots (parameter ``RAYS``, 8 as built, 7 to 12
 accepted). A launch queue holds four descriptors. A slot whose ray ends is
-refilled from the queue at the end step's write-back, with its generation bit
-inverted. A free slot is refilled whenever the queue has a descriptor.
+refilled from the queue at the end step's E6. A free slot is refilled whenever
+the queue has a descriptor.
 
 Issue takes the next occupied slot, in rotation from the last one issued, whose
 previous step issued at least 7 cycles earlier. With at least 7 occupied slots
@@ -319,13 +319,21 @@ wrote, and the projection of step ``k - 2`` must therefore reach the slot within
 6.5 Horizon-occlusion unit
 --------------------------
 
-Every step leaves the loop at E4 with its slot, generation bit, first and last
-flags, eye, column, ``hs``, ``r_k``, ``gx`` and ``gy``. The occlusion unit
-processes steps in issue order, keeps each slot's horizon ``H``, resets it on a
-first step, and writes the slope, the full flag (``H = 1024``) and the step's
-parity back to the slot. A write-back whose generation bit differs from the
-slot's is dropped, because the slot has been refilled while its old ray's last
-steps were still being projected.
+Every step leaves the loop at E4 with its slot, first flag, parity, ``hs``,
+``r_k``, ``gx`` and ``gy``. Its last flag, eye and column follow at E5, where
+the end conditions are known. The occlusion unit processes steps in issue order
+at a fixed latency, keeps each slot's horizon ``H`` and resets it on a first
+step. At edge 14 after the step's E0 it writes the slope and the full flag
+(``H = 1024``) into the slot's register of the step's parity.
+
+A slot is refilled while its old ray's last two steps are still being
+projected, and their write-backs then land in the new ray's registers. They do
+no harm, so no generation bit is kept. Steps 0 and 1 take ``S0`` and a clear
+full flag from the step count, and step ``k`` of a later ray reads a register
+only after its own step ``k - 2`` has rewritten it, which is after every
+write-back of an earlier ray. A generation bit alone would not be enough. With
+one-step rays and 7 slots, a slot is refilled twice within 13 cycles, and the
+first ray's write-back at edge 14 carries the third ray's generation.
 
 6.6 Pixel packer
 ----------------
@@ -392,7 +400,8 @@ Kind    Name           Handling in a partition
 A partition whose ``chain_last`` input is high (``u_march3``) never forwards a
 descriptor and waits for room instead. The first config beat of a frame clears
 the post count. The config beats are listed in the next table, with the data
-field in bits 47 to 0 and the index in bits 63 to 60.
+field in bits 47 to 0 and the index in bits 63 to 60. Signed fields are
+sign-extended to bit 47, and bits 59 to 48 are 0.
 
 ======  ===================================================================
 Index   Data
@@ -405,7 +414,7 @@ Index   Data
 5       ``F`` (u16) in bits 15 to 0, ``G`` (u16) in bits 31 to 16
 6       ``Khe`` (u36)
 7       ``S0`` (s24)
-8       ``RANGE_START_SHIFT`` (4) in 3 to 0, ``RANGE_LIMIT`` (16) in 19 to 4, ``STEP_LIMIT`` (11) in 30 to 20
+8       ``RANGE_START_SHIFT`` (4) in 3 to 0, ``RANGE_LIMIT`` (16) in 19 to 4, ``STEP_LIMIT`` (11, 1 to 1,024) in 30 to 20
 9       ``SHADE_BASE`` (8), ``LIGHT_X`` (8), ``LIGHT_Y`` (8), ``FOG_SHIFT`` (4), ``CLEAR_SHIFT`` (4), from bit 0
 ======  ===================================================================
 
@@ -440,15 +449,17 @@ Kind    Name              Data
 A frame starts when ``CTRL.ENABLE`` is set, a pose is held (or ``CMD.REPEAT``
 was written), the previous frame's last beat has left, and a ``clk`` copy of the
 register domain's synchronized reset state says that domain is out of reset.
-The top then proceeds as follows.
+When a pose and a repeat are both held, the pose starts the next frame and the
+repeat then renders that pose once more. The top then proceeds as follows.
 
 #. The pose and the registers are copied, and the frame constants are computed.
 #. The config beats are sent, then the 1,024 post beats as the terrain fetch
    delivers them through the staging FIFO.
 #. The 2,560 descriptors are sent, then the mark. The end token is injected into
    ``u_march0`` once the mark has been sent.
-#. The frame's cycle count runs from the first descriptor sent to the end
-   token's arrival from ``u_march3``.
+#. The frame's cycle count runs from the ``clk`` edge that launches the first
+   descriptor to the edge at which the top takes the end token from its
+   receiver of ``u_march3``'s pixel chain.
 #. The frame ends when the 327,680th beat has been accepted with ``pix_tlast``
    high. The frame count and ``IRQ_STATUS.FRAME_DONE`` then update.
 
@@ -457,19 +468,24 @@ The top then proceeds as follows.
 
 Window row ``y`` starts at byte ``TERRAIN_BASE + y * TERRAIN_PITCH`` and holds
 128 bytes, eight beats of 16 bytes. Each row is one burst, split into two where
-it crosses a 4 KB boundary, because AXI4 forbids a burst that does. A burst is
-issued only when the staging FIFO has room for all its data. The read data is
+it crosses a 4 KB boundary, because AXI4 forbids a burst that does. The second
+burst of a split row is issued only after the first has returned, so a row never
+has two bursts in flight. A burst is issued only when the staging FIFO has room
+for all its data, and at most four bursts are outstanding. The read data is
 written to the FIFO 64 bits per cycle, so ``m_axi_rready`` is high in every
 second cycle at most. A beat whose ``m_axi_rresp`` is not OKAY is used as it
-came, and sets ``IRQ_STATUS.AXI_ERROR``.
+came, and sets ``IRQ_STATUS.AXI_ERROR``. Each burst's beats are counted against
+its length, so a wrong ``m_axi_rlast`` sets ``IRQ_STATUS.AXI_ERROR`` but does
+not move the end of the burst.
 
 8.3 Staging FIFO and record queue
 ---------------------------------
 
 Two 512 x 32 SRAMs side by side form one 512 x 64 FIFO. During a frame's
 refill it stages posts between the AXI4 port and the refill chain. Once the
-posts have been sent it holds the run and column-end records that arrive from
-``u_march3``, up to 512. No record can arrive before the last post has left,
+posts have been sent it holds up to 512 runs of groups (eye, column, first
+group, count and shade, one word each), taken from the run and column-end
+records that arrive from ``u_march3``. No record can arrive before the last post has left,
 because descriptors follow the posts, and the next frame's fetch waits for the
 last beat, by which time the queue is empty.
 
@@ -483,8 +499,10 @@ a burst of about 16 cycles. The queue is deeper than that burst at any accepted
 
 The top forwards beats to the compositor stream with priority, and expands the
 queued records into beats in the cycles that have no beat waiting. A run record
-gives ``count`` beats of its shade, and a column-end record gives its group's
-beat, if ``g < 128``, then zero beats up to group 127. ``pix_tlast`` marks the
+gives ``count`` beats of its shade. A column-end record's own group (``g <
+128``) leaves at once with the priority of a beat, and groups ``g + 1`` to 127
+are queued as a run of shade 0. A record that waits for room in the queue does
+not hold back expansion, because only expansion frees the queue. ``pix_tlast`` marks the
 frame's 327,680th beat, counted at the port.
 
 9 Resets
