@@ -474,9 +474,7 @@ has two bursts in flight. A burst is issued only when the staging FIFO has room
 for all its data, and at most four bursts are outstanding. The read data is
 written to the FIFO 64 bits per cycle, so ``m_axi_rready`` is high in every
 second cycle at most. A beat whose ``m_axi_rresp`` is not OKAY is used as it
-came, and sets ``IRQ_STATUS.AXI_ERROR``. Each burst's beats are counted against
-its length, so a wrong ``m_axi_rlast`` sets ``IRQ_STATUS.AXI_ERROR`` but does
-not move the end of the burst.
+came, and sets ``IRQ_STATUS.AXI_ERROR``.
 
 8.3 Staging FIFO and record queue
 ---------------------------------
@@ -485,9 +483,9 @@ Two 512 x 32 SRAMs side by side form one 512 x 64 FIFO. During a frame's
 refill it stages posts between the AXI4 port and the refill chain. Once the
 posts have been sent it holds up to 512 runs of groups (eye, column, first
 group, count and shade, one word each), taken from the run and column-end
-records that arrive from ``u_march3``. No record can arrive before the last post has left,
-because descriptors follow the posts, and the next frame's fetch waits for the
-last beat, by which time the queue is empty.
+records that arrive from ``u_march3``. No record can arrive before the last post
+has left, because descriptors follow the posts, and the next frame's fetch waits
+for the last beat, by which time the queue is empty.
 
 When all partitions' rays end together, each slot gives a column-end record and,
 soon after, its next ray's first run record, so 2 x 4 x ``N`` records arrive in
@@ -502,8 +500,8 @@ queued records into beats in the cycles that have no beat waiting. A run record
 gives ``count`` beats of its shade. A column-end record's own group (``g <
 128``) leaves at once with the priority of a beat, and groups ``g + 1`` to 127
 are queued as a run of shade 0. A record that waits for room in the queue does
-not hold back expansion, because only expansion frees the queue. ``pix_tlast`` marks the
-frame's 327,680th beat, counted at the port.
+not hold back expansion, because only expansion frees the queue. ``pix_tlast``
+marks the frame's 327,680th beat, counted at the port.
 
 9 Resets
 ========
