@@ -29,9 +29,12 @@ named by their ``+test`` argument, and own scripts by their make target.
        refilled slot, so the new ray clears against a foreign horizon and
        loses pixels.
      - high
-     - Every step carries slot, generation bit and first and last flags down an
-       in-order occlusion pipeline. A write-back with the wrong generation is
-       dropped (specification, section 6.5).
+     - Write-backs return in issue order at a fixed latency of 14 edges, and
+       steps 0 and 1 of a ray take the start slope ``S0`` from their step
+       count. A late write-back of the old ray is always overwritten by the new
+       ray's own before it is read (specification, section 6.5). A one-bit
+       generation tag was tried and fails when a slot is refilled twice within
+       13 cycles by one-step rays.
      - ``short_rays`` (step limits 1 and 2), exactly-once check in every run
    * - 2
      - A strict rotation over all slots lets the last partial round cost a whole
