@@ -57,7 +57,8 @@ Port                 Dir    Width    Function
 ``m_axi_rlast``      in     1        last beat of a burst
 ===================  =====  =======  =========================================================
 
-At most one burst is outstanding per window row, and read data must return in
+At most one burst is outstanding per window row (the second burst of a row
+split at a 4 KB boundary waits for the first), and read data must return in
 address order. A burst never crosses a 4 KB boundary. ``m_axi_rlast`` is checked
 against the burst length, and a mismatch sets ``IRQ_STATUS.AXI_ERROR``. The
 beats of a burst are counted against its ARLEN, so an early or missing RLAST
