@@ -354,7 +354,9 @@ The last step gives the column-end record also when it does not raise the
 horizon (``Hn = H``). Any other step that does not raise the horizon gives no
 item.
 
-The three kinds go to three queues of four entries. The loop and the occlusion
+The three kinds go to three queues. The beat queue has eight entries, because
+rays in step give their beats in bursts of one per slot, and the run and
+column-end queues have four. The loop and the occlusion
 pipeline stall together when a step would write to a full queue, and no item is
 lost.
 
@@ -362,7 +364,10 @@ lost.
 -------------------
 
 Each partition's hop forwards items from the west (upstream) receiver and its
-own three queues, one item per cycle, round robin. The end token is forwarded
+own three queues, one item per cycle. The upstream receiver and the local
+queues take turns, and the local queues rotate among themselves. Upstream
+carries the items of every partition to the west, so a four-way rotation would
+starve it. The end token is forwarded
 once it is at the head of the upstream receiver, the frame's mark has arrived on
 the refill chain, every column launched has had its column-end record sent, and
 the three queues and the packer are empty. The token carries the frame's retired

@@ -1,8 +1,10 @@
 // ============================================================================
-// march_launch.sv             Four-entry launch queue and ray start
+// march_launch.sv             Launch queue and ray start
 // ============================================================================
 
-module march_launch (
+module march_launch #(
+  parameter int DEPTH = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [25:0] cfg_x0_eye0,
@@ -26,11 +28,13 @@ module march_launch (
   output logic [10:0] launch_column
 );
 
-  logic [43:0] entry_q [4];
-  logic [2:0]  count_q;
-  logic        push;
-  logic        pop;
-  logic [2:0]  write_index;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [43:0]           entry_q [DEPTH];
+  logic [COUNT_BITS-1:0] count_q;
+  logic                  push;
+  logic                  pop;
+  logic [COUNT_BITS-1:0] write_index;
   logic [25:0] offset_x;
   logic [25:0] offset_y;
 
@@ -41,13 +45,13 @@ module march_launch (
   // Entries shift towards entry 0, which is always the head.
   assign push        = desc_valid & desc_ready;
   assign pop         = launch_take;
-  assign write_index = count_q - {2'd0, pop};
+  assign write_index = count_q - COUNT_BITS'(pop);
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (push && write_index == 3'(i)) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && write_index == COUNT_BITS'(i)) begin
         entry_q[i] <= desc_data;
-      end else if (pop && i < 3) begin
+      end else if (pop && i < DEPTH - 1) begin
         entry_q[i] <= entry_q[i + 1];
       end
     end
@@ -55,14 +59,14 @@ module march_launch (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_q <= 3'd0;
+      count_q <= '0;
     end else begin
-      count_q <= count_q + {2'd0, push} - {2'd0, pop};
+      count_q <= count_q + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
 
-  assign desc_ready   = (count_q != 3'd4);
-  assign launch_valid = (count_q != 3'd0);
+  assign desc_ready   = (count_q != COUNT_BITS'(DEPTH));
+  assign launch_valid = (count_q != '0);
 
   // ==========================================================================
   // Start position of the head

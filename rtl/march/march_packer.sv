@@ -126,7 +126,7 @@ module march_packer #(
   logic run_full_next;
   logic end_full_next;
 
-  march_queue #(.WIDTH(84)) u_beat_queue (
+  march_queue #(.WIDTH(84), .DEPTH(8)) u_beat_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (beat_push),

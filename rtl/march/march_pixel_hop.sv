@@ -125,9 +125,12 @@ module march_pixel_hop (
 
   logic       ready_seen_q;
   logic [3:0] request;
+  logic       upstream_request;
+  logic       local_request;
   logic [1:0] last_q;
+  logic [1:0] last_local_q;
+  logic [1:0] local_grant;
   logic [1:0] grant;
-  logic [1:0] candidate;
   logic       granted;
   logic       launch;
 
@@ -136,19 +139,55 @@ module march_pixel_hop (
   assign request[SOURCE_RUN]      = run_valid;
   assign request[SOURCE_END]      = end_valid;
 
-  // Priority starts at the source after the last one served
+  assign upstream_request = request[SOURCE_UPSTREAM];
+  assign local_request    = beat_valid | run_valid | end_valid;
+
+  // Local queues in rotation after the last one served
   always_comb begin
-    grant     = last_q;
-    granted   = 1'b0;
-    candidate = last_q;
-    for (int offset = 1; offset <= 4; offset++) begin
-      candidate = last_q + 2'(offset);
-      if (!granted && request[candidate]) begin
-        grant   = candidate;
-        granted = 1'b1;
+    local_grant = last_local_q;
+    case (last_local_q)
+      SOURCE_BEAT: begin
+        if (run_valid) begin
+          local_grant = SOURCE_RUN;
+        end else if (end_valid) begin
+          local_grant = SOURCE_END;
+        end else begin
+          local_grant = SOURCE_BEAT;
+        end
       end
+      SOURCE_RUN: begin
+        if (end_valid) begin
+          local_grant = SOURCE_END;
+        end else if (beat_valid) begin
+          local_grant = SOURCE_BEAT;
+        end else begin
+          local_grant = SOURCE_RUN;
+        end
+      end
+      default: begin
+        if (beat_valid) begin
+          local_grant = SOURCE_BEAT;
+        end else if (run_valid) begin
+          local_grant = SOURCE_RUN;
+        end else begin
+          local_grant = SOURCE_END;
+        end
+      end
+    endcase
+  end
+
+  // Upstream and local take turns. Upstream carries the items of every
+  // partition to the west, so a four-way rotation would starve it and stall
+  // the western loops.
+  always_comb begin
+    if (last_q == SOURCE_UPSTREAM) begin
+      grant = local_request ? local_grant : SOURCE_UPSTREAM;
+    end else begin
+      grant = upstream_request ? SOURCE_UPSTREAM : local_grant;
     end
   end
+
+  assign granted = upstream_request | local_request;
 
   assign launch       = ready_seen_q & granted;
   assign upstream_pop = launch & (grant == SOURCE_UPSTREAM);
@@ -166,11 +205,15 @@ module march_pixel_hop (
     if (!rst_n) begin
       ready_seen_q <= 1'b0;
       last_q       <= SOURCE_UPSTREAM;
+      last_local_q <= SOURCE_END;
       px_out_valid <= 1'b0;
     end else begin
       ready_seen_q <= px_out_ready;
       if (launch) begin
         last_q <= grant;
+      end
+      if (launch & (grant != SOURCE_UPSTREAM)) begin
+        last_local_q <= grant;
       end
       px_out_valid <= launch;
     end

@@ -1,9 +1,10 @@
 // ============================================================================
-// march_queue.sv              Four-entry item queue
+// march_queue.sv              Item queue of the pixel packer
 // ============================================================================
 
 module march_queue #(
-  parameter int WIDTH = 84
+  parameter int WIDTH = 84,
+  parameter int DEPTH = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,11 +16,13 @@ module march_queue #(
   output logic             full_next
 );
 
-  logic [WIDTH-1:0] entry_q [4];
-  logic [1:0]       write_pointer_q;
-  logic [1:0]       read_pointer_q;
-  logic [2:0]       count_q;
-  logic [2:0]       count_next;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]        entry_q [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer_q;
+  logic [POINTER_BITS-1:0] read_pointer_q;
+  logic [POINTER_BITS:0]   count_q;
+  logic [POINTER_BITS:0]   count_next;
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -27,31 +30,31 @@ module march_queue #(
     end
   end
 
-  assign out_valid = (count_q != 3'd0);
+  assign out_valid = (count_q != '0);
   assign out_data  = entry_q[read_pointer_q];
 
   always_comb begin
     count_next = count_q;
     if (push & ~pop) begin
-      count_next = count_q + 3'd1;
+      count_next = count_q + 1'b1;
     end else if (pop & ~push) begin
-      count_next = count_q - 3'd1;
+      count_next = count_q - 1'b1;
     end
   end
 
-  assign full_next = (count_next == 3'd4);
+  assign full_next = (count_next == (POINTER_BITS + 1)'(DEPTH));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer_q <= 2'd0;
-      read_pointer_q  <= 2'd0;
-      count_q         <= 3'd0;
+      write_pointer_q <= '0;
+      read_pointer_q  <= '0;
+      count_q         <= '0;
     end else begin
       if (push) begin
-        write_pointer_q <= write_pointer_q + 2'd1;
+        write_pointer_q <= write_pointer_q + 1'b1;
       end
       if (pop) begin
-        read_pointer_q <= read_pointer_q + 2'd1;
+        read_pointer_q <= read_pointer_q + 1'b1;
       end
       count_q <= count_next;
     end

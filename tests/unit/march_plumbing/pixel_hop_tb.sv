@@ -158,6 +158,15 @@ module pixel_hop_tb;
   int   received [4] = '{0, 0, 0, 0};
   int   last_source = -1;
   int   rotation_breaks = 0;
+  int   last_local      = 3;
+
+  // Upstream alternates with the local queues, which rotate among themselves
+  function automatic int expected_next(int last, int local_last);
+    if (last != 0) begin
+      return 0;
+    end
+    return (local_last % 3) + 1;
+  endfunction
   logic check_rotation = 1'b0;
   int   tokens_out = 0;
   logic [63:0] token_data;
@@ -195,10 +204,13 @@ module pixel_hop_tb;
           end
         end
         received[source]++;
-        if (check_rotation && last_source >= 0 && source != (last_source + 1) % 4) begin
+        if (check_rotation && last_source >= 0 && source != expected_next(last_source, last_local)) begin
           rotation_breaks++;
         end
         last_source = source;
+        if (source != 0) begin
+          last_local = source;
+        end
       end
     end
   end
@@ -265,7 +277,7 @@ module pixel_hop_tb;
     end
     rst_n = 1'b1;
 
-    // Strict rotation while all four sources request
+    // Upstream and local take turns while all four sources request
     for (int i = 0; i < 3000; i++) begin
       upstream_stream.push_back(upstream_item(i));
     end
