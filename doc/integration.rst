@@ -43,19 +43,16 @@ Hold window                                            0.45 ns     sum of the fo
 ---------------
 
 The window is shared between the two sides of a hop. The sender holds its
-output at least 0.35 ns past its mean clock arrival, and the receiver adds
-0.10 ns past its flop's hold time on the way in. Each check carries the
-0.05 ns hold uncertainty of its own level, which the window already counts,
-so the sender covers 0.30 ns of the window beyond its uncertainty and the
-receiver the remaining 0.10 ns with its own. The minimum delays in the
-partition's constraints follow in the next table.
+output at least 0.35 ns past its mean clock arrival, and the receiver's input
+path adds the other 0.10 ns beyond its flop's hold time. Each partition's
+hold check already adds the 0.05 ns hold uncertainty, so the minimum delays
+in the next table are the shares less 0.05 ns.
 
 =======================  ===============  ==========  =====================================================
 Constraint               Ports            Value       Derivation
 =======================  ===============  ==========  =====================================================
-Output delay, minimum    chain outputs    -0.30 ns    sender's output at least 0.30 + 0.05 ns after the mean
-Input delay, minimum     chain inputs     -0.05 ns    0.35 ns held by the sender less the 0.40 ns of window
-                                                      other than the receiver's own uncertainty
+Output delay, minimum    chain outputs    -0.30 ns    sender's share of 0.35 ns less 0.05 ns uncertainty
+Input delay, minimum     chain inputs     -0.05 ns    receiver's share of 0.10 ns less 0.05 ns uncertainty
 =======================  ===============  ==========  =====================================================
 
 With both checks met, a hop's data path is at least 0.35 ns plus the
@@ -95,3 +92,56 @@ they come from the top's own pins and ties along the south band.
 in the partition (Orkney-SVR specification, section 9). It is bounded by a
 maximum delay of 6.0 ns without clock latency and has no hold check. With
 ``test_mode`` high it reaches every flop's reset pin, which sets the bound.
+
+3 Floorplan
+===========
+
+3.1 Partition outline
+---------------------
+
+The partition's outline is computed by the floorplan script from its
+synthesized netlist on every run. The area counts every cell except the
+synthesis buffers, which the floorplan removes, with a tie cell for every
+tied pin and each flop at its scan twin's area, since scan is inserted
+later. At 52% utilization that area sets the core. The width and height are
+chosen together so that four partitions in a row, with the top's regions,
+make a strip of 5:1, and two banks with their 60 um gap set the least
+width. The figures of the current synthesis are listed in the next table.
+
+============================  ========================  ============================================
+Figure                        Value                     Derivation
+============================  ========================  ============================================
+Cells, without buffers        793,579 um2               synthesized netlist, ties counted per pin
+Scan allowance                102,724 um2               each flop at its scan twin's area
+Banks                         602,601 um2               four 685.49 x 219.77 um SRAMs
+Core                          1,810.56 x 1,595.16 um    the sum at 52%, strip of 5:1
+Die                           1,815.36 x 1,602.72 um    core with 2.4 um and 3.78 um margins
+============================  ========================  ============================================
+
+The cell area is about twice the plan's estimate of 0.36 to 0.47 mm2, so
+the partition is 1.82 mm wide rather than 1.45 mm, and the strip grows to
+match. The two north banks stand R0 and the two south banks MX, each pair in
+the middle of its edge with a 60 um gap, so that all pins face the band.
+The chain pins stand at the middle of the band, each input at exactly the
+height of its output twin, and the clock, reset and test pins in the south
+gap.
+
+3.2 Top outline
+---------------
+
+The top holds, from west to east, a region of 850 um for its own logic and
+the two staging SRAMs, the four partitions with channels of 40 um, and a
+region of 250 um for the pixel output. A south band of 60 um below the
+partitions carries the clock, reset and scan wiring, and a margin of 20 um
+lies above them. With a 10 um margin all round, the die is 8,501.6 um by
+1,705.9 um, a strip of 4.98:1, against the plan's 7.0 to 7.5 mm by 1.40 to
+1.50 mm. The band and the north margin take only repeaters, and the
+channels take no cell.
+
+3.3 Power grid
+--------------
+
+The partition's grid has Metal1 rails and TopMetal1 straps, which are its
+supply pins, with Metal5 straps across each bank's Metal4 supply pins. The
+top's own regions have Metal1 rails, TopMetal1 and TopMetal2. Over the
+partitions only TopMetal2 runs, joined to their TopMetal1 pins.

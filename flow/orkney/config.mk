@@ -1,0 +1,30 @@
+# ============================================================================
+# config.mk                   Orkney-SVR top, ORFS configuration
+# ============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../settings.mk
+
+export DESIGN_NAME         = orkney
+export DESIGN_NICKNAME     = orkney
+export VERILOG_FILES       = $(sort $(wildcard $(RTL_DIR)/common/*.sv)) \
+                             $(sort $(wildcard $(RTL_DIR)/orkney/*.sv))
+export SDC_FILE            = $(ORKNEY_SDC)
+
+# ------------------------------------------------------------ partition ----
+# The partition enters as a macro, by the views of its placed database
+MARCH_VIEWS                = $(PROJECT_DIR)/build/march/results/ihp-sg13g2/march/base
+export ADDITIONAL_LEFS    += $(MARCH_VIEWS)/march.lef
+export ADDITIONAL_SLOW_LIBS = $(MARCH_VIEWS)/march_slow.lib
+export ADDITIONAL_FAST_LIBS = $(MARCH_VIEWS)/march_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(MARCH_VIEWS)/march_typ.lib
+
+# ------------------------------------------------------------ floorplan ----
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/orkney/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/orkney/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/orkney/macros.tcl
+export MACRO_PLACE_HALO    = 10 10
+export PDN_TCL             = $(FLOW_DIR)/orkney/pdn.tcl
+export MAX_ROUTING_LAYER   = Metal5
+
+# ------------------------------------------------------------ placement ----
+export PLACE_DENSITY       = 0.60

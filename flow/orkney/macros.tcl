@@ -1,0 +1,76 @@
+# ============================================================================
+# macros.tcl                  Partitions in a row, staging SRAMs in the west
+# ============================================================================
+
+# The partitions stand west to east in name order, all R0, above the south
+# band and one channel apart. The two staging SRAMs stand at the west edge
+# with their pin edges facing each other across a 60 um gap, where the
+# FIFO's logic sits.
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set core_left   [expr {double([$core xMin]) / $dbu}]
+set core_right  [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top    [expr {double([$core yMax]) / $dbu}]
+set sram_gap    60.0
+
+set partitions {}
+set srams      {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "march"} {
+    lappend partitions [$inst getName]
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend srams [$inst getName]
+  }
+}
+set partitions [lsort -dictionary $partitions]
+set srams      [lsort -dictionary $srams]
+if {[llength $partitions] != 4 || [llength $srams] != 2} {
+  utl::error FLW 912 "macros.tcl: expected 4 partitions and 2 SRAMs, found [llength $partitions] and [llength $srams]"
+}
+
+# ------------------------------------------------------------ partitions ----
+set march        [[$block findInst [lindex $partitions 0]] getMaster]
+set march_width  [expr {double([$march getWidth]) / $dbu}]
+set march_height [expr {double([$march getHeight]) / $dbu}]
+set march_y      [expr {$core_bottom + $::env(TOP_SOUTH_BAND)}]
+set march_x      [expr {$core_left + $::env(TOP_WEST_REGION)}]
+foreach name $partitions {
+  place_macro -macro_name $name -location [list $march_x $march_y] -orientation R0
+  [$block findInst $name] setPlacementStatus FIRM
+  set march_x [expr {$march_x + $march_width + $::env(TOP_CHANNEL)}]
+}
+
+# ---------------------------------------------------------- staging SRAMs ----
+set sram        [[$block findInst [lindex $srams 0]] getMaster]
+set sram_height [expr {double([$sram getHeight]) / $dbu}]
+set lower_y     [expr {($core_bottom + $core_top - $sram_gap) / 2 - $sram_height}]
+set lower_y     [expr {$core_bottom + round(($lower_y - $core_bottom) / 3.78) * 3.78}]
+place_macro -macro_name [lindex $srams 0] -location [list $core_left $lower_y] -orientation MX
+place_macro -macro_name [lindex $srams 1] \
+  -location [list $core_left [expr {$lower_y + $sram_height + $sram_gap}]] -orientation R0
+foreach name $srams {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# ------------------------------------------------------------- keep-outs ----
+# Channels stay plain. The south band and the north margin take only the
+# buffers that repair adds on nets between the west and east regions, so
+# the top's logic stays in its own regions.
+proc keep_out {block dbu x1 y1 x2 y2 {soft 0}} {
+  set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  if {$soft} {
+    $blockage setSoft
+  }
+}
+set first_x [expr {$core_left + $::env(TOP_WEST_REGION)}]
+set last_x  [expr {$first_x + 4 * $march_width + 3 * $::env(TOP_CHANNEL)}]
+for {set i 1} {$i < 4} {incr i} {
+  set x [expr {$first_x + $i * $march_width + ($i - 1) * $::env(TOP_CHANNEL)}]
+  keep_out $block $dbu $x $march_y [expr {$x + $::env(TOP_CHANNEL)}] $core_top
+}
+keep_out $block $dbu $first_x [expr {$march_y + $march_height}] $last_x $core_top 1
+keep_out $block $dbu $first_x $core_bottom $last_x $march_y 1

@@ -1,0 +1,34 @@
+# ============================================================================
+# pdn.tcl                     Orkney-SVR grid: TopMetal1 and TopMetal2
+# ============================================================================
+
+# ----------------------------------------------------------- connections ----
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------- core grid ----
+# TopMetal2 straps are the top's supply pins. TopMetal1 stays in the top's
+# own regions, since the partitions' grids and pins own it over them.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1    -width 0.44 -pitch 7.56  -offset 0 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 37.80 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.00 -pitch 40.00 -offset 10.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# ------------------------------------------------------------ partitions ----
+# Over a partition only TopMetal2 runs, joined to its TopMetal1 pins
+define_pdn_grid -name partitions -macro -cells march -grid_over_boundary
+add_pdn_stripe -grid partitions -layer TopMetal2 -width 4.00 -pitch 40.00 -offset 10.0
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# ------------------------------------------------------- staging SRAMs ----
+define_pdn_grid -name staging -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist -grid_over_boundary
+add_pdn_stripe -grid staging -layer Metal5 -width 2.00 -pitch 12.00 -offset 3.0
+add_pdn_connect -grid staging -layers {Metal4 Metal5}
+add_pdn_connect -grid staging -layers {Metal5 TopMetal1}

@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# orkney.toml                     Orkney-SVR top, sign-off configuration
+# ----------------------------------------------------------------------------
+include = "signoff/orkney.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/orkney/results/ihp-sg13g2/orkney/base/1_2_yosys.v"
+odb   = "build/orkney/results/ihp-sg13g2/orkney/base/6_final.odb"
+gds   = "build/orkney/results/ihp-sg13g2/orkney/base/6_final.gds"
+
+# ----------------------------------------------------------------- modes ----
+[[mode]]
+name = "func"
+sdc  = ["constraints/orkney/func.sdc", "constraints/orkney/interface.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/orkney/shift.sdc", "constraints/orkney/interface.sdc"]
+
+# ---------------------------------------------------------------- macros ----
+# The SRAM's fast view is characterized at -55 C, not at the cells' -40 C
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lib  = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# The partition's views come from its own flow, one session a corner
+[[macro]]
+name = "march"
+lef  = "build/march/results/ihp-sg13g2/march/base/march.lef"
+gds  = "build/march/results/ihp-sg13g2/march/base/6_final.gds"
+lib  = { slow    = "build/march/results/ihp-sg13g2/march/base/march_slow.lib", typical = "build/march/results/ihp-sg13g2/march/base/march_typ.lib", fast    = "build/march/results/ihp-sg13g2/march/base/march_fast.lib" }
+
+# ------------------------------------------------------------------ scan ----
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in the layout flow; the RTL ties the top's own scan outputs low"
+
+# ------------------------------------------------------ constant outputs ----
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]"]
+reason = "bursts start on a 16-byte beat, so the low address bits are always 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "a burst is at most eight beats, so ARLEN never exceeds 7"
+
+[[allow]]
+what   = "constant_output"
+names  = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+reason = "the top's own chains are stitched in the layout flow; until then these outputs are tied low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
+reason = "the top's own chains are stitched in the layout flow"
+
+# ------------------------------------------------------------- crossings ----
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "lite_rst_n"]
+reason = "with test_mode high every internal reset follows its pin, so shifting cannot clear the chains"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+reason = "asserted asynchronously, released through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["lite_rst_n"]
+reason = "asserted asynchronously, released through two-stage synchronizers on clk for the register file and the AXI4-Lite port"
