@@ -302,19 +302,25 @@ by the edge that registers its work.
 Edge    Work registered
 ======  ================================================================================
 E0      The four bank addresses of the issued slot are sampled by the SRAMs
-E1      Bank read data captured beside the macros
-E2      Bank mux into footprint order, both lerps along x, ``gx`` and ``gy``
-E3      Lerp along y giving ``hs``, and ``S * r`` from the multiplier
-E4      Clearance over the sample and over ``M``, exponent ``e``
+E1      Bank read data captured beside the macros, with bank weights and half selects
+E2      Lerps along x, sums for ``gx`` and ``gy``, ``S * r`` in two halves of ``r``
+E3      Row products of the lerp along y, ``gx``, ``gy``, ``ray`` and ``far``
+E4      ``hs``, clearance over the sample and over ``M``, exponent ``e``
 E5      Position, depth and step count advanced, end conditions
 E6      Next bank addresses and weights written to the slot, or the slot refilled
 ======  ================================================================================
 
-The slope multiplier ``S * r`` works during the SRAM read, so no multiplier
-lies on the address path. Each slot keeps two slope registers, one for even and
-one for odd steps. Step ``k`` reads register ``k mod 2``, which step ``k - 2``
-wrote, and the projection of step ``k - 2`` must therefore reach the slot within
-15 cycles of that step's E0.
+No bank mux lies in front of the lerps. Each bank's post is weighted by
+``64 - fx`` or ``fx`` and each row by ``64 - fy`` or ``fy``, as chosen by the
+corner parity, which gives section 5.2 exactly because
+``(a << 6) + (b - a) fx = a (64 - fx) + b fx``. E4 forms the clearance from the
+two row products as ``floor((256 ray - t + 255) / 256)``, where ``t`` is their
+sum, and this equals ``ray - hs``. No multiplier lies on the address path.
+
+Each slot keeps two slope registers, one for even and one for odd steps. Step
+``k`` reads register ``k mod 2``, which step ``k - 2`` wrote, and the
+projection of step ``k - 2`` must therefore reach the slot within 15 cycles of
+that step's E0.
 
 6.5 Horizon-occlusion unit
 --------------------------

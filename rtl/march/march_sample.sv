@@ -42,11 +42,10 @@ module march_sample (
   logic [15:0]         e1_depth;
   logic                e1_first;
   logic                e1_parity;
-  logic [5:0]          e1_weight_x;
   logic [5:0]          e1_weight_y;
   logic [1:0]          e1_corner_parity;
-  logic [1:0]          e1_half;
-  logic signed [33:0]  e1_product;
+  logic                e1_half       [4];
+  logic [6:0]          e1_weight_bank[4];
   logic [127:0]        e1_rdata;
 
   logic                e2_valid;
@@ -55,13 +54,18 @@ module march_sample (
   logic [15:0]         e2_depth;
   logic                e2_first;
   logic                e2_parity;
-  logic [5:0]          e2_weight_y;
+  logic [1:0]          e2_corner_parity;
+  logic [6:0]          e2_weight_row_even;
+  logic [6:0]          e2_weight_row_odd;
   logic [15:0]         e2_block_max;
-  logic signed [36:0]  e2_product;
-  logic signed [22:0]  e2_lerp_low;
-  logic signed [22:0]  e2_lerp_high;
-  logic signed [17:0]  e2_gradient_x;
-  logic signed [17:0]  e2_gradient_y;
+  logic signed [31:0]  e2_product_low;
+  logic signed [31:0]  e2_product_high;
+  logic [21:0]         e2_row_even;
+  logic [21:0]         e2_row_odd;
+  logic [16:0]         e2_sum_x_even;
+  logic [16:0]         e2_sum_x_odd;
+  logic [16:0]         e2_sum_y_even;
+  logic [16:0]         e2_sum_y_odd;
 
   logic                e3_valid;
   logic [3:0]          e3_slot;
@@ -69,33 +73,38 @@ module march_sample (
   logic                e3_first;
   logic                e3_parity;
   logic [15:0]         e3_block_max;
-  logic signed [18:0]  e3_drop;
   logic signed [28:0]  e3_ray;
-  logic [19:0]         e3_height;
+  logic signed [28:0]  e3_far;
+  logic [27:0]         e3_height_even;
+  logic [27:0]         e3_height_odd;
   logic signed [17:0]  e3_gradient_x;
   logic signed [17:0]  e3_gradient_y;
 
+  logic [6:0]          weight_x_low;
+  logic [6:0]          weight_x_high;
+  logic [6:0]          weight_y_low;
+  logic [6:0]          weight_y_high;
   logic [15:0]         post       [4];
-  logic [15:0]         post_a;
-  logic [15:0]         post_b;
-  logic [15:0]         post_c;
-  logic [15:0]         post_d;
-  logic signed [16:0]  step_ab;
-  logic signed [16:0]  step_cd;
-  logic signed [22:0]  lerp_span;
-  logic signed [28:0]  height_sum;
-  logic signed [28:0]  far;
+  logic [22:0]         row_term   [4];
+  logic [27:0]         height_sum;
+  logic signed [37:0]  clear_sum;
+  logic signed [40:0]  ray_sum;
+  logic signed [40:0]  far_sum;
+  logic signed [18:0]  drop;
   logic signed [28:0]  clear;
   logic [27:0]         clear_scaled;
   logic [2:0]          exponent;
 
   // ==========================================================================
-  // E1 bank capture and first slope product
+  // E1 bank capture and bank weights
   // ==========================================================================
 
-  // The slope product S * r runs over three cycles, six bits of r at a time,
-  // with the eye height added at the start. The last part has no bits below
-  // 2^12, so E3 adds it after the shift and holds the ray height itself.
+  // Each lerp is split into per-bank weights, a (64 - f) + b f, so the
+  // weight of bank b is known from the corner parity before its data is.
+  // Both lerps then need no bank mux in front of the multiplies.
+  assign weight_x_low  = 7'd64 - {1'b0, e0_weight_x};
+  assign weight_x_high = {1'b0, e0_weight_x};
+
   always_ff @(posedge clk) begin
     if (!stall) begin
       e1_rdata         <= bank_rdata;
@@ -104,89 +113,104 @@ module march_sample (
       e1_depth         <= e0_depth;
       e1_first         <= e0_first;
       e1_parity        <= e0_parity;
-      e1_weight_x      <= e0_weight_x;
       e1_weight_y      <= e0_weight_y;
       e1_corner_parity <= e0_corner_parity;
-      e1_half          <= e0_half;
       e1_block         <= e0_block;
-      e1_product       <= $signed({2'b00, cfg_eye_height, 12'd0})
-                        + $signed(e0_slope) * $signed({1'b0, e0_depth[5:0]});
+      for (int b = 0; b < 4; b++) begin
+        e1_half[b]        <= e0_half[b % 2];
+        e1_weight_bank[b] <= ((b % 2) == int'(e0_corner_parity[0])) ? weight_x_low : weight_x_high;
+      end
     end
   end
 
   // ==========================================================================
-  // E2 bank mux, lerps along x, gradients
+  // E2 lerps along x, gradient sums
   // ==========================================================================
 
   // Bank b holds parity (y[0], x[0]) = (b[1], b[0]). The two banks of even x
   // and of odd x each have their own half-word select.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      post[b] = e1_half[b % 2] ? e1_rdata[32 * b + 16 +: 16] : e1_rdata[32 * b +: 16];
+      post[b]     = e1_half[b] ? e1_rdata[32 * b + 16 +: 16] : e1_rdata[32 * b +: 16];
+      row_term[b] = post[b] * e1_weight_bank[b];
     end
   end
 
-  assign post_a  = post[e1_corner_parity];
-  assign post_b  = post[e1_corner_parity ^ 2'b01];
-  assign post_c  = post[e1_corner_parity ^ 2'b10];
-  assign post_d  = post[e1_corner_parity ^ 2'b11];
-  assign step_ab = $signed({1'b0, post_b}) - $signed({1'b0, post_a});
-  assign step_cd = $signed({1'b0, post_d}) - $signed({1'b0, post_c});
+  assign weight_y_low  = 7'd64 - {1'b0, e1_weight_y};
+  assign weight_y_high = {1'b0, e1_weight_y};
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      e2_slot       <= e1_slot;
-      e2_slope      <= e1_slope;
-      e2_depth      <= e1_depth;
-      e2_first      <= e1_first;
-      e2_parity     <= e1_parity;
-      e2_weight_y   <= e1_weight_y;
-      e2_block_max  <= block_max;
-      e2_product    <= 37'(e1_product)
-                     + (($signed(e1_slope) * $signed({1'b0, e1_depth[11:6]})) <<< 6);
-      e2_lerp_low   <= $signed({1'b0, post_a, 6'd0}) + step_ab * $signed({1'b0, e1_weight_x});
-      e2_lerp_high  <= $signed({1'b0, post_c, 6'd0}) + step_cd * $signed({1'b0, e1_weight_x});
-      e2_gradient_x <= step_ab + step_cd;
-      e2_gradient_y <= ($signed({1'b0, post_c}) - $signed({1'b0, post_a}))
-                     + ($signed({1'b0, post_d}) - $signed({1'b0, post_b}));
+      e2_slot            <= e1_slot;
+      e2_slope           <= e1_slope;
+      e2_depth           <= e1_depth;
+      e2_first           <= e1_first;
+      e2_parity          <= e1_parity;
+      e2_corner_parity   <= e1_corner_parity;
+      e2_weight_row_even <= e1_corner_parity[1] ? weight_y_high : weight_y_low;
+      e2_weight_row_odd  <= e1_corner_parity[1] ? weight_y_low  : weight_y_high;
+      e2_block_max       <= block_max;
+      e2_product_low     <= $signed(e1_slope) * $signed({1'b0, e1_depth[7:0]});
+      e2_product_high    <= $signed(e1_slope) * $signed({1'b0, e1_depth[15:8]});
+      e2_row_even        <= 22'(row_term[0] + row_term[1]);
+      e2_row_odd         <= 22'(row_term[2] + row_term[3]);
+      e2_sum_x_even      <= {1'b0, post[0]} + {1'b0, post[2]};
+      e2_sum_x_odd       <= {1'b0, post[1]} + {1'b0, post[3]};
+      e2_sum_y_even      <= {1'b0, post[0]} + {1'b0, post[1]};
+      e2_sum_y_odd       <= {1'b0, post[2]} + {1'b0, post[3]};
     end
   end
 
   // ==========================================================================
-  // E3 lerp along y, ray height
+  // E3 row products, ray height, gradients
   // ==========================================================================
 
-  assign lerp_span  = e2_lerp_high - e2_lerp_low;
-  assign height_sum = (29'(e2_lerp_low) <<< 6) + lerp_span * $signed({1'b0, e2_weight_y});
+  // The slope product S * r is formed in two halves of r at E2 and summed
+  // here. far is the ray height 8 posts on. Its drop is added above bit 12,
+  // so the shift of the sum equals the ray height plus the drop.
+  assign drop       = e2_slope[23] ? 19'($signed(e2_slope) >>> 5) : 19'd0;
+  assign ray_sum    = $signed({9'd0, cfg_eye_height, 12'd0})
+                    + 41'(e2_product_low)
+                    + (41'(e2_product_high) <<< 8);
+  assign far_sum    = ray_sum + (41'(drop) <<< 12);
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      e3_slot       <= e2_slot;
-      e3_depth      <= e2_depth;
-      e3_first      <= e2_first;
-      e3_parity     <= e2_parity;
-      e3_block_max  <= e2_block_max;
-      e3_drop       <= e2_slope[23] ? 19'($signed(e2_slope) >>> 5) : 19'd0;
-      e3_ray        <= 29'(e2_product >>> 12)
-                     + $signed(e2_slope) * $signed({1'b0, e2_depth[15:12]});
-      e3_height     <= height_sum[27:8];
-      e3_gradient_x <= e2_gradient_x;
-      e3_gradient_y <= e2_gradient_y;
+      e3_slot        <= e2_slot;
+      e3_depth       <= e2_depth;
+      e3_first       <= e2_first;
+      e3_parity      <= e2_parity;
+      e3_block_max   <= e2_block_max;
+      e3_ray         <= ray_sum[40:12];
+      e3_far         <= far_sum[40:12];
+      e3_height_even <= e2_row_even * e2_weight_row_even;
+      e3_height_odd  <= e2_row_odd * e2_weight_row_odd;
+      e3_gradient_x  <= e2_corner_parity[0] ? $signed({1'b0, e2_sum_x_even}) - $signed({1'b0, e2_sum_x_odd})
+                                            : $signed({1'b0, e2_sum_x_odd})  - $signed({1'b0, e2_sum_x_even});
+      e3_gradient_y  <= e2_corner_parity[1] ? $signed({1'b0, e2_sum_y_even}) - $signed({1'b0, e2_sum_y_odd})
+                                            : $signed({1'b0, e2_sum_y_odd})  - $signed({1'b0, e2_sum_y_even});
     end
   end
 
   // ==========================================================================
-  // E4 clearance and exponent
+  // E4 lerp along y, clearance and exponent
   // ==========================================================================
 
-  // far is the ray height 8 posts on. Above the block maximum it takes the
-  // longest step, else the clearance over the sample sets the exponent.
-  assign far          = e3_ray + 29'(e3_drop);
-  assign clear        = e3_ray - $signed({9'd0, e3_height});
+  // The clearance ray - floor(sum / 256) is taken from the two row products
+  // in one sum, as floor((256 ray - sum + 255) / 256), so it does not wait
+  // for the sample height.
+  assign height_sum   = e3_height_even + e3_height_odd;
+  assign clear_sum    = (38'(e3_ray) <<< 8)
+                      - $signed({10'd0, e3_height_even})
+                      - $signed({10'd0, e3_height_odd})
+                      + 38'sd255;
+  assign clear        = clear_sum[36:8];
   assign clear_scaled = clear[27:0] >> cfg_clear_shift;
 
+  // Above the block maximum the ray takes the longest step, else the
+  // clearance over the sample sets the exponent.
   always_comb begin
-    if (far > $signed({9'd0, e3_block_max, 4'd0})) begin
+    if (e3_far > $signed({9'd0, e3_block_max, 4'd0})) begin
       exponent = 3'd7;
     end else if (clear <= 0) begin
       exponent = 3'd0;
@@ -213,7 +237,7 @@ module march_sample (
       e4_first      <= e3_first;
       e4_parity     <= e3_parity;
       e4_exponent   <= exponent;
-      e4_height     <= e3_height;
+      e4_height     <= height_sum[27:8];
       e4_depth      <= e3_depth;
       e4_gradient_x <= e3_gradient_x;
       e4_gradient_y <= e3_gradient_y;
