@@ -106,7 +106,8 @@ tied pin and each flop at its scan twin's area, since scan is inserted
 later. At 52% utilization that area sets the core. The width and height are
 chosen together so that four partitions in a row, with the top's regions,
 make a strip of 5:1, and two banks with their 60 um gap set the least
-width. The figures of the current synthesis are listed in the next table.
+width. The figures of the synthesis behind march run 5 (Orkney-SVR runs)
+are listed in the next table. They move with the RTL.
 
 ============================  ========================  ============================================
 Figure                        Value                     Derivation
@@ -133,9 +134,9 @@ The top holds, from west to east, a region of 850 um for its own logic and
 the two staging SRAMs, the four partitions with channels of 40 um, and a
 region of 250 um for the pixel output. A south band of 60 um below the
 partitions carries the clock, reset and scan wiring, and a margin of 20 um
-lies above them. With a 10 um margin all round, the die is 8,501.6 um by
-1,705.9 um, a strip of 4.98:1, against the plan's 7.0 to 7.5 mm by 1.40 to
-1.50 mm. The band and the north margin take only repeaters, and the
+lies above them. With a 10 um margin all round, the die of march run 5 is
+8,501.6 um by 1,705.9 um, a strip of 4.98:1, against the plan's 7.0 to
+7.5 mm by 1.40 to 1.50 mm. The band and the north margin take only repeaters, and the
 channels take no cell.
 
 3.3 Power grid

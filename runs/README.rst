@@ -6,13 +6,16 @@
 Orkney-SVR runs
 ==================
 
-The table runs.csv lists every flow run that decided something, with a
-record of each beside it. Timing figures are read by the project's timing
-report at the slow corner in functional mode, with 5% OCV, 0.25 ns setup and
-0.05 ns hold uncertainty and placement parasitics, before the clock tree.
-They rest on estimated parasitics, and at the top on the partition's
-placement-based timing views, so they are estimates. Hold is not repaired
-before the tree.
+The table runs.csv lists the flow runs in order, with a record beside it of
+each run that decided something. The last two rows come from the CI steps
+run once from a clean tree, which took 11 minutes on 8 threads. Timing
+figures are read by the project's timing report at the slow corner in
+functional mode, with 5% OCV, 0.25 ns setup and 0.05 ns hold uncertainty and
+placement parasitics, before the clock tree. They rest on estimated
+parasitics, and at the top on the partition's placement-based timing views,
+so they are estimates. Hold is not repaired before the tree. Scan is not
+inserted yet, so the figures leave out the scan flops' own delay, about
+0.18 ns a path at the slow corner on this kit.
 
 The columns are listed in the next table.
 

@@ -2,9 +2,9 @@
 .. orkney_02_view_clock.rst    orkney run 2, clock path in the partition views
 .. ============================================================================
 
-==============================================
+===============================================
 orkney run 2: clock path in the partition views
-==============================================
+===============================================
 
 The top placed, and its timing read at the slow corner in functional mode
 gave slacks that no real path could have.

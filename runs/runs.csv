@@ -4,5 +4,10 @@ march_01,march,3_place,-0.649,-125.755,-0.120,8.66,,1375323,march_01_first_outli
 march_02,march,3_place,-1.122,-338.178,-0.363,11.92,,1375323,march_02_ties.rst
 march_03,march,3_place,-0.890,-539.799,-0.349,12.00,,1375323,march_02_ties.rst
 march_04,march,3_place,-0.639,-8.034,-0.356,7.43,,1381221,march_04_place_repair.rst
-orkney_01,orkney,3_5_place_dp,,,,2199.65,,12173335,orkney_01_north_margin.rst
+orkney_01,orkney,3_4_place_resized,,,,2199.65,,12173335,orkney_01_north_margin.rst
 orkney_02,orkney,3_place,-18.807,-2824.776,-18.980,2199.65,,12173335,orkney_02_view_clock.rst
+march_05,march,3_place,-0.380,-1.717,-0.339,12.77,,1396179,march_05_loose_supplies.rst
+orkney_03,orkney,3_place,-13.271,-2276.435,0.098,2329.60,,12173335,orkney_03_record_path.rst
+orkney_04,orkney,3_place,-16.290,-3141.713,-0.454,2311.26,,12173335,orkney_04_channel_repeaters.rst
+march_06,march,3_place,-0.358,-1.806,-0.199,13.35,,1424181,
+orkney_05,orkney,3_place,-14.189,-2749.017,0.030,2330.28,,12410484,

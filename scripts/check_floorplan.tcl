@@ -274,7 +274,9 @@ if {$level eq "orkney"} {
       lappend srams $inst
     }
   }
-  set partitions [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $partitions]
+  set partitions [lmap pair [lsort -dictionary -index 0 [lmap inst $partitions {list [$inst getName] $inst}]] {
+    lindex $pair 1
+  }]
   set row_ok [expr {[llength $partitions] == 4}]
   set channels {}
   set previous ""

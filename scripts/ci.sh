@@ -25,6 +25,8 @@ step() {
   fi
 }
 
+step cases           make cases
+
 # A signoff run passes on SIGNOFF PASS, OPEN or PARTIAL, which exit 0
 step bench-march      signoff run signoff/march.toml  --only lock,design,bench --out build/signoff_ci/march
 step bench-orkney     signoff run signoff/orkney.toml --only lock,design,bench --out build/signoff_ci/orkney

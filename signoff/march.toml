@@ -18,6 +18,16 @@ sdc  = ["constraints/march/func.sdc", "constraints/march/interface.sdc"]
 name = "shift"
 sdc  = ["constraints/march/shift.sdc", "constraints/march/interface.sdc"]
 
+# ----------------------------------------------------------- port budgets ----
+# Derived in the Orkney-SVR integration notes, section 2, for the hop from
+# u_march1 to u_march2, so that one set holds in all four placements
+[[timing.port]]
+name      = ["*"]
+input_ns  = [-0.05, 4.4]
+output_ns = [-0.30, 4.4]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
 # ---------------------------------------------------------------- macros ----
 # The SRAM's fast view is characterized at -55 C, not at the cells' -40 C
 [[macro]]

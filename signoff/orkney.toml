@@ -18,6 +18,17 @@ sdc  = ["constraints/orkney/func.sdc", "constraints/orkney/interface.sdc"]
 name = "shift"
 sdc  = ["constraints/orkney/shift.sdc", "constraints/orkney/interface.sdc"]
 
+# ----------------------------------------------------------- port budgets ----
+# Ports without a budget of the specification: scan and test pins, irq,
+# clocks and resets, and every port in shift mode, which keeps the
+# functional budgets at the slower clock
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
 # ---------------------------------------------------------------- macros ----
 # The SRAM's fast view is characterized at -55 C, not at the cells' -40 C
 [[macro]]

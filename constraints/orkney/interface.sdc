@@ -62,7 +62,8 @@ set_output_delay -clock clk_lite_out -min 0.0 $lite_outputs
 # -------------------------------------------------------------- resets ----
 # rst_n and lite_rst_n are asserted asynchronously and released through the
 # top's synchronizers, so their paths get a bound rather than a clock. With
-# test_mode high they reach every flop's reset pin, hence the 6 ns.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}]
+# test_mode high they reach every flop's reset pin, across the die to the
+# east region in about 7 ns at the slow corner, hence the 10 ns.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}]
 # Both releases are synchronized inside, so no hold check applies
 set_false_path -hold -from [get_ports {rst_n lite_rst_n}]

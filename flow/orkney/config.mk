@@ -28,3 +28,8 @@ export MAX_ROUTING_LAYER   = Metal5
 
 # ------------------------------------------------------------ placement ----
 export PLACE_DENSITY       = 0.60
+
+# Global placement's own repair can leave a repeater of a long net in a
+# channel, whose nearest legal site is then in the north margin or the
+# south band, up to the partition's height away.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 1700}

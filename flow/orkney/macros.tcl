@@ -35,12 +35,16 @@ if {[llength $partitions] != 4 || [llength $srams] != 2} {
 set march        [[$block findInst [lindex $partitions 0]] getMaster]
 set march_width  [expr {double([$march getWidth]) / $dbu}]
 set march_height [expr {double([$march getHeight]) / $dbu}]
-set march_y      [expr {$core_bottom + $::env(TOP_SOUTH_BAND)}]
-set march_x      [expr {$core_left + $::env(TOP_WEST_REGION)}]
+# Positions stay on the site grid, so the channels come out equal and
+# just under their limit
+set channel      [expr {floor($::env(TOP_CHANNEL) / 0.48) * 0.48}]
+set march_y      [expr {$core_bottom + round($::env(TOP_SOUTH_BAND) / 3.78) * 3.78}]
+set march_x      [expr {$core_left + round($::env(TOP_WEST_REGION) / 0.48) * 0.48}]
+set first_x      $march_x
 foreach name $partitions {
-  place_macro -macro_name $name -location [list $march_x $march_y] -orientation R0
+  place_macro -macro_name $name -location [list $march_x $march_y] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
-  set march_x [expr {$march_x + $march_width + $::env(TOP_CHANNEL)}]
+  set march_x [expr {$march_x + $march_width + $channel}]
 }
 
 # ---------------------------------------------------------- staging SRAMs ----
@@ -48,9 +52,9 @@ set sram        [[$block findInst [lindex $srams 0]] getMaster]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
 set lower_y     [expr {($core_bottom + $core_top - $sram_gap) / 2 - $sram_height}]
 set lower_y     [expr {$core_bottom + round(($lower_y - $core_bottom) / 3.78) * 3.78}]
-place_macro -macro_name [lindex $srams 0] -location [list $core_left $lower_y] -orientation MX
+place_macro -macro_name [lindex $srams 0] -location [list $core_left $lower_y] -orientation MX -exact
 place_macro -macro_name [lindex $srams 1] \
-  -location [list $core_left [expr {$lower_y + $sram_height + $sram_gap}]] -orientation R0
+  -location [list $core_left [expr {$lower_y + $sram_height + $sram_gap}]] -orientation R0 -exact
 foreach name $srams {
   [$block findInst $name] setPlacementStatus FIRM
 }
@@ -66,11 +70,10 @@ proc keep_out {block dbu x1 y1 x2 y2 {soft 0}} {
     $blockage setSoft
   }
 }
-set first_x [expr {$core_left + $::env(TOP_WEST_REGION)}]
-set last_x  [expr {$first_x + 4 * $march_width + 3 * $::env(TOP_CHANNEL)}]
+set last_x [expr {$first_x + 4 * $march_width + 3 * $channel}]
 for {set i 1} {$i < 4} {incr i} {
-  set x [expr {$first_x + $i * $march_width + ($i - 1) * $::env(TOP_CHANNEL)}]
-  keep_out $block $dbu $x $march_y [expr {$x + $::env(TOP_CHANNEL)}] $core_top
+  set x [expr {$first_x + $i * $march_width + ($i - 1) * $channel}]
+  keep_out $block $dbu $x $march_y [expr {$x + $channel}] $core_top
 }
 keep_out $block $dbu $first_x [expr {$march_y + $march_height}] $last_x $core_top 1
 keep_out $block $dbu $first_x $core_bottom $last_x $march_y 1
