@@ -172,6 +172,7 @@ already carries each fix.
        records fills, the pixel chain backs up and the loops stall for about a
        tenth of each round.
      - high
-     - The two staging SRAMs also serve as a 512-record queue once the posts
-       have been sent (section 8.3).
+     - A queue of 96 records in flops beside the pixel output (section 8.3).
+       The staging SRAMs were used first, but they stand 7 mm west of the
+       pixel output, so every record crossed the die twice in a cycle.
      - ``workload``

@@ -490,18 +490,30 @@ came, and sets ``IRQ_STATUS.AXI_ERROR``.
 8.3 Staging FIFO and record queue
 ---------------------------------
 
-Two 512 x 32 SRAMs side by side form one 512 x 64 FIFO. During a frame's
-refill it stages posts between the AXI4 port and the refill chain. Once the
-posts have been sent it holds up to 512 runs of groups (eye, column, first
-group, count and shade, one word each), taken from the run and column-end
-records that arrive from ``u_march3``. No record can arrive before the last post
-has left, because descriptors follow the posts, and the next frame's fetch waits
-for the last beat, by which time the queue is empty.
+Two 512 x 32 SRAMs side by side form one 512 x 64 FIFO, which stages posts
+between the AXI4 port and the refill chain.
+
+The run and column-end records that arrive from ``u_march3`` wait in a queue
+of 96 records held in flops beside the pixel output. The staging SRAMs stand at
+the west end of the die, about 7 mm from the pixel output, and top signals do
+not cross the partitions, so a queue in the SRAMs would take every record
+across the die and back within a cycle. Every entry is a run of zero or shaded
+groups, in the fields listed in the next table.
+
+==============  ======  ===========================================================
+Field           Bits    Value
+==============  ======  ===========================================================
+eye, column     12      from the record's tag
+first group     7       ``g`` of a run record, ``g + 1`` of a column-end record
+groups less 1   7       ``count - 1`` of a run record, ``126 - g`` of a column-end record
+shade           8       shade of a run record, 0 for a column-end record
+==============  ======  ===========================================================
 
 When all partitions' rays end together, each slot gives a column-end record and,
 soon after, its next ray's first run record, so 2 x 4 x ``N`` records arrive in
-a burst of about 16 cycles. The queue is deeper than that burst at any accepted
-``N``, so the march loops never stall on it.
+a burst of about 16 cycles. At 12 rays in flight, the largest accepted ``N``,
+that is 96 records, so the march loops do not stall on the queue at any
+accepted ``N``.
 
 8.4 Pixel output
 ----------------
@@ -513,6 +525,12 @@ gives ``count`` beats of its shade. A column-end record's own group (``g <
 are queued as a run of shade 0. A record that waits for room in the queue does
 not hold back expansion, because only expansion frees the queue. ``pix_tlast``
 marks the frame's 327,680th beat, counted at the port.
+
+The item at the head of the chain receiver is registered before it is handled.
+Beats leave through two output entries that are written in turn and read in
+turn. ``pix_tready`` arrives 3.4 ns into the cycle, so it moves only the read
+side: the entry select, the entry count and a flop that records the frame's
+last beat taken, from which the frame end follows a cycle later.
 
 9 Resets
 ========

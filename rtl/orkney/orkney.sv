@@ -255,32 +255,20 @@ module orkney (
   );
 
   // ==========================================================================
-  // Staging FIFO and record queue
+  // Staging FIFO
   // ==========================================================================
 
-  logic        record_mode;
-  logic        record_write;
-  logic [63:0] record_data;
-  logic        record_pop;
-  logic        staging_write;
-  logic [63:0] staging_write_data;
-  logic        staging_full;
   logic        staging_valid;
   logic [63:0] staging_data;
-
-  // Posts have all left before the first record can arrive
-  assign staging_write      = record_mode ? record_write : fetch_write;
-  assign staging_write_data = record_mode ? record_data : fetch_data;
 
   orkney_staging u_staging (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .write_enable (staging_write),
-    .write_data   (staging_write_data),
-    .full         (staging_full),
+    .write_enable (fetch_write),
+    .write_data   (fetch_data),
     .out_valid    (staging_valid),
     .out_data     (staging_data),
-    .out_pop      (post_pop | record_pop)
+    .out_pop      (post_pop)
   );
 
   // ==========================================================================
@@ -317,7 +305,6 @@ module orkney (
     .rf_ready         (rf_ready[0]),
     .token_valid      (px_valid[0]),
     .token_ready      (px_ready[0]),
-    .record_mode      (record_mode),
     .march_start      (march_start)
   );
 
@@ -458,13 +445,6 @@ module orkney (
     .px_tag        (px_tag[4]),
     .px_data       (px_data[4]),
     .px_ready      (px_ready[4]),
-    .record_mode   (record_mode),
-    .staging_full  (staging_full),
-    .record_write  (record_write),
-    .record_data   (record_data),
-    .staging_valid (staging_valid),
-    .staging_data  (staging_data[34:0]),
-    .record_pop    (record_pop),
     .pix_tvalid    (pix_tvalid),
     .pix_tready    (pix_tready),
     .pix_tdata     (pix_tdata),

@@ -38,24 +38,27 @@ module orkney_fetch (
   logic        split_q;
   logic [7:0]  page_offset;
   logic        crosses;
-  logic [27:0] request_address;
-  logic [3:0]  request_beats;
-  logic        request_last;
+  logic [27:0] request_address_q;
+  logic [3:0]  request_beats_q;
+  logic        request_last_q;
+  logic        request_current_q;
 
   assign page_offset = row_start_q[7:0];
   assign crosses     = page_offset > 8'd248;
 
-  always_comb begin
+  // The next request is worked out a cycle ahead from the row registers.
+  // They change only at a frame start or an issue, and the request is not
+  // issued until the cycle after it has caught up.
+  always_ff @(posedge clk) begin
     if (split_q) begin
-      request_address = {row_start_q[27:8] + 20'd1, 8'd0};
-      request_beats   = 4'(page_offset - 8'd248);
+      request_address_q <= {row_start_q[27:8] + 20'd1, 8'd0};
+      request_beats_q   <= 4'(page_offset - 8'd248);
     end else begin
-      request_address = row_start_q;
-      request_beats   = crosses ? 4'(9'd256 - {1'b0, page_offset}) : 4'd8;
+      request_address_q <= row_start_q;
+      request_beats_q   <= crosses ? 4'(9'd256 - {1'b0, page_offset}) : 4'd8;
     end
+    request_last_q <= split_q | ~crosses;
   end
-
-  assign request_last = split_q | ~crosses;
 
   // ==========================================================================
   // Credits
@@ -69,8 +72,9 @@ module orkney_fetch (
   // row waits until the first has returned, so a row never has two bursts
   // in flight.
   assign issue = fetching_q
+               & request_current_q
                & ~m_axi_arvalid
-               & credits_q >= {5'd0, request_beats, 1'b0}
+               & credits_q >= {5'd0, request_beats_q, 1'b0}
                & outstanding < 3'd4
                & (~split_q | outstanding == 3'd0);
 
@@ -78,7 +82,7 @@ module orkney_fetch (
     if (!rst_n) begin
       credits_q <= 10'd512;
     end else begin
-      credits_q <= credits_q - (issue ? {5'd0, request_beats, 1'b0} : 10'd0) + {9'd0, credit_return};
+      credits_q <= credits_q - (issue ? {5'd0, request_beats_q, 1'b0} : 10'd0) + {9'd0, credit_return};
     end
   end
 
@@ -92,15 +96,18 @@ module orkney_fetch (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_start_q <= '0;
-      pitch_q     <= '0;
-      row_q       <= '0;
-      fetching_q  <= 1'b0;
-      split_q     <= 1'b0;
-      arvalid_q   <= 1'b0;
-      araddr_q    <= '0;
-      arlen_q     <= '0;
+      row_start_q       <= '0;
+      pitch_q           <= '0;
+      row_q             <= '0;
+      fetching_q        <= 1'b0;
+      split_q           <= 1'b0;
+      request_current_q <= 1'b0;
+      arvalid_q         <= 1'b0;
+      araddr_q          <= '0;
+      arlen_q           <= '0;
     end else begin
+      request_current_q <= ~(frame_start | issue);
+
       if (frame_start) begin
         row_start_q <= terrain_base;
         pitch_q     <= terrain_pitch;
@@ -108,7 +115,7 @@ module orkney_fetch (
         fetching_q  <= 1'b1;
         split_q     <= 1'b0;
       end else if (issue) begin
-        if (request_last) begin
+        if (request_last_q) begin
           row_start_q <= row_start_q + {16'd0, pitch_q};
           row_q       <= row_q + 6'd1;
           split_q     <= 1'b0;
@@ -122,8 +129,8 @@ module orkney_fetch (
 
       if (issue) begin
         arvalid_q <= 1'b1;
-        araddr_q  <= request_address;
-        arlen_q   <= 3'(request_beats - 4'd1);
+        araddr_q  <= request_address_q;
+        arlen_q   <= 3'(request_beats_q - 4'd1);
       end else if (m_axi_arready) begin
         arvalid_q <= 1'b0;
       end
@@ -151,7 +158,7 @@ module orkney_fetch (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (issue),
-    .push_data (3'(request_beats - 4'd1)),
+    .push_data (3'(request_beats_q - 4'd1)),
     .pop       (read_handshake & expected_last),
     .out_valid (length_valid),
     .out_data  (length_last),

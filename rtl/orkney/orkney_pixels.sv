@@ -14,14 +14,6 @@ module orkney_pixels (
   input  logic [63:0] px_data,
   output logic        px_ready,
 
-  input  logic        record_mode,
-  input  logic        staging_full,
-  output logic        record_write,
-  output logic [63:0] record_data,
-  input  logic        staging_valid,
-  input  logic [34:0] staging_data,
-  output logic        record_pop,
-
   output logic        pix_tvalid,
   input  logic        pix_tready,
   output logic [63:0] pix_tdata,
@@ -44,13 +36,11 @@ module orkney_pixels (
   // Chain receiver
   // ==========================================================================
 
-  logic        head_valid;
-  logic [85:0] head;
-  logic        head_pop;
-  logic [1:0]  head_kind;
-  logic [19:0] head_tag;
-  logic [63:0] head_data;
-  logic [7:0]  head_group;
+  logic        arrival_valid;
+  logic [85:0] arrival;
+  logic        arrival_pop;
+  logic [1:0]  arrival_kind;
+  logic [7:0]  arrival_group;
 
   chain_rx #(.WIDTH(86)) u_receiver (
     .clk       (clk),
@@ -58,78 +48,97 @@ module orkney_pixels (
     .in_valid  (px_valid),
     .in_data   ({px_kind, px_tag, px_data}),
     .in_ready  (px_ready),
-    .out_valid (head_valid),
-    .out_data  (head),
-    .out_pop   (head_pop)
+    .out_valid (arrival_valid),
+    .out_data  (arrival),
+    .out_pop   (arrival_pop)
   );
 
-  assign head_kind  = head[85:84];
-  assign head_tag   = head[83:64];
-  assign head_data  = head[63:0];
-  assign head_group = head_tag[7:0];
+  assign arrival_kind  = arrival[85:84];
+  assign arrival_group = arrival[71:64];
 
   // ==========================================================================
   // Head item
   // ==========================================================================
 
-  logic stream_space;
-  logic end_has_beat;
-  logic end_has_run;
-  logic head_wants_stream;
-  logic token_pop;
+  logic        head_valid_q;
+  logic        head_stream_q;
+  logic        head_record_q;
+  logic        head_run_q;
+  logic [18:0] head_tag_q;
+  logic [63:0] head_data_q;
+  logic        head_pop;
+  logic        stream_space;
+  logic        queue_full;
+  logic        token_pop;
 
+  // The head item is registered with its handling decoded, so the chain
+  // receiver's read mux stays off the paths into the stream and the queue.
+  // The end token is counted as it leaves the receiver and then dropped.
   // A column-end record leaves its own group at once as a beat, and queues
   // the groups above it as a run of zeros. Group 128 has no beat, and group
   // 127 has no zeros above it.
-  assign end_has_beat = ~head_group[7];
-  assign end_has_run  = head_group < 8'd127;
-
-  always_comb begin
-    case (head_kind)
-      KIND_BEAT: begin
-        head_wants_stream = 1'b1;
-        head_pop          = head_valid & stream_space;
-      end
-      KIND_RUN: begin
-        head_wants_stream = 1'b0;
-        head_pop          = head_valid & ~staging_full;
-      end
-      KIND_COLUMN_END: begin
-        head_wants_stream = end_has_beat;
-        head_pop          = head_valid & (~end_has_beat | stream_space) & (~end_has_run | ~staging_full);
-      end
-      default: begin
-        head_wants_stream = 1'b0;
-        head_pop          = head_valid;
-      end
-    endcase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid_q  <= 1'b0;
+      head_stream_q <= 1'b0;
+      head_record_q <= 1'b0;
+      head_run_q    <= 1'b0;
+    end else if (arrival_pop) begin
+      head_valid_q  <= arrival_valid;
+      head_stream_q <= arrival_kind == KIND_BEAT || (arrival_kind == KIND_COLUMN_END && !arrival_group[7]);
+      head_record_q <= arrival_kind == KIND_RUN || (arrival_kind == KIND_COLUMN_END && arrival_group < 8'd127);
+      head_run_q    <= arrival_kind == KIND_RUN;
+    end
   end
 
-  assign token_pop = head_pop && head_kind == KIND_TOKEN;
+  always_ff @(posedge clk) begin
+    if (arrival_pop) begin
+      head_tag_q  <= {arrival[83:72], arrival[70:64]};
+      head_data_q <= arrival[63:0];
+    end
+  end
+
+  assign head_pop    = head_valid_q & (~head_stream_q | stream_space) & (~head_record_q | ~queue_full);
+  assign arrival_pop = ~head_valid_q | head_pop;
+  assign token_pop   = arrival_pop & arrival_valid & arrival_kind == KIND_TOKEN;
 
   // ==========================================================================
   // Record queue
   // ==========================================================================
 
-  // Record word: eye, column, first group, count and shade
-  logic [6:0] record_group;
-  logic [7:0] record_count;
-  logic [7:0] record_shade;
+  // Each entry is a run: eye and column, first group, groups less one, shade
+  logic [6:0]  record_group;
+  logic [6:0]  record_remaining;
+  logic [7:0]  record_shade;
+  logic        record_push;
+  logic        record_pop;
+  logic        queue_valid;
+  logic [33:0] queue_data;
 
   always_comb begin
-    if (head_kind == KIND_RUN) begin
-      record_group = head_group[6:0];
-      record_count = head_data[15:8];
-      record_shade = head_data[7:0];
+    if (head_run_q) begin
+      record_group     = head_tag_q[6:0];
+      record_remaining = head_data_q[14:8] - 7'd1;
+      record_shade     = head_data_q[7:0];
     end else begin
-      record_group = head_group[6:0] + 7'd1;
-      record_count = {1'b0, ~head_group[6:0]};
-      record_shade = 8'd0;
+      record_group     = head_tag_q[6:0] + 7'd1;
+      record_remaining = 7'd126 - head_tag_q[6:0];
+      record_shade     = 8'd0;
     end
   end
 
-  assign record_write = head_pop & ((head_kind == KIND_RUN) | (head_kind == KIND_COLUMN_END & end_has_run));
-  assign record_data  = {29'd0, head_tag[19:8], record_group, record_count, record_shade};
+  assign record_push = head_pop & head_record_q;
+
+  orkney_record_queue #(.DEPTH(96), .WIDTH(34)) u_records (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (record_push),
+    .push_data ({head_tag_q[18:7], record_group, record_remaining, record_shade}),
+    .full      (queue_full),
+    .pop       (record_pop),
+    .out_valid (queue_valid),
+    .out_data  (queue_data)
+  );
 
   // ==========================================================================
   // Expansion
@@ -138,7 +147,7 @@ module orkney_pixels (
   logic        expand_valid_q;
   logic [11:0] expand_column_q;
   logic [6:0]  expand_group_q;
-  logic [7:0]  expand_count_q;
+  logic [6:0]  expand_remaining_q;
   logic [7:0]  expand_shade_q;
   logic        expand_emit;
   logic        expand_finishing;
@@ -146,27 +155,29 @@ module orkney_pixels (
   // Beats from the chain go first, and expansion fills the other cycles. A
   // column-end record that waits for queue room must not hold expansion
   // back, since only expansion frees the queue.
-  assign expand_emit      = expand_valid_q & stream_space & ~(head_pop & head_wants_stream);
-  assign expand_finishing = expand_emit && expand_count_q == 8'd1;
-  assign record_pop       = record_mode & staging_valid & (~expand_valid_q | expand_finishing);
+  assign expand_emit      = expand_valid_q & stream_space & ~(head_pop & head_stream_q);
+  assign expand_finishing = expand_emit && expand_remaining_q == 7'd0;
+  assign record_pop       = queue_valid & (~expand_valid_q | expand_finishing);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      expand_valid_q  <= 1'b0;
-      expand_column_q <= '0;
-      expand_group_q  <= '0;
-      expand_count_q  <= '0;
-      expand_shade_q  <= '0;
+      expand_valid_q <= 1'b0;
     end else if (record_pop) begin
-      expand_valid_q  <= 1'b1;
-      expand_column_q <= staging_data[34:23];
-      expand_group_q  <= staging_data[22:16];
-      expand_count_q  <= staging_data[15:8];
-      expand_shade_q  <= staging_data[7:0];
+      expand_valid_q <= 1'b1;
+    end else if (expand_finishing) begin
+      expand_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_pop) begin
+      expand_column_q    <= queue_data[33:22];
+      expand_group_q     <= queue_data[21:15];
+      expand_remaining_q <= queue_data[14:8];
+      expand_shade_q     <= queue_data[7:0];
     end else if (expand_emit) begin
-      expand_valid_q <= ~expand_finishing;
-      expand_group_q <= expand_group_q + 7'd1;
-      expand_count_q <= expand_count_q - 8'd1;
+      expand_group_q     <= expand_group_q + 7'd1;
+      expand_remaining_q <= expand_remaining_q - 7'd1;
     end
   end
 
@@ -180,9 +191,9 @@ module orkney_pixels (
   logic        load_last;
   logic [18:0] load_count_q;
 
-  assign load      = (head_pop & head_wants_stream) | expand_emit;
-  assign load_data = expand_emit ? {8{expand_shade_q}} : head_data;
-  assign load_user = expand_emit ? {expand_column_q, expand_group_q} : {head_tag[19:8], head_tag[6:0]};
+  assign load      = (head_pop & head_stream_q) | expand_emit;
+  assign load_data = expand_emit ? {8{expand_shade_q}} : head_data_q;
+  assign load_user = expand_emit ? {expand_column_q, expand_group_q} : head_tag_q;
 
   // Beats leave in the order they are loaded, so the load count is the
   // count at the port.
@@ -196,60 +207,52 @@ module orkney_pixels (
     end
   end
 
-  logic        out_valid_q;
-  logic [63:0] out_data_q;
-  logic [18:0] out_user_q;
-  logic        out_last_q;
-  logic        skid_valid_q;
-  logic [63:0] skid_data_q;
-  logic [18:0] skid_user_q;
-  logic        skid_last_q;
-  logic        out_free;
+  // Two output entries, written from the load side and read in turn.
+  // pix_tready arrives late, so it only moves the read side: the entry
+  // select, the entry count and the flop that records a last beat taken.
+  logic [63:0] slot_data_q [2];
+  logic [18:0] slot_user_q [2];
+  logic [1:0]  slot_last_q;
+  logic        write_slot_q;
+  logic        read_slot_q;
+  logic [1:0]  held_q;
+  logic        taken;
+  logic        last_taken_q;
 
-  // The skid register keeps pix_tready off the paths into the chain logic
-  assign stream_space = ~skid_valid_q;
-  assign out_free     = ~out_valid_q | pix_tready;
+  assign stream_space = ~held_q[1];
+  assign taken        = pix_tvalid & pix_tready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid_q  <= 1'b0;
-      out_last_q   <= 1'b0;
-      skid_valid_q <= 1'b0;
-      skid_last_q  <= 1'b0;
-    end else if (out_free) begin
-      if (skid_valid_q) begin
-        out_valid_q  <= 1'b1;
-        out_last_q   <= skid_last_q;
-        skid_valid_q <= 1'b0;
-      end else begin
-        out_valid_q <= load;
-        out_last_q  <= load & load_last;
+      slot_last_q  <= '0;
+      write_slot_q <= 1'b0;
+      read_slot_q  <= 1'b0;
+      held_q       <= '0;
+      last_taken_q <= 1'b0;
+    end else begin
+      if (load) begin
+        slot_last_q[write_slot_q] <= load_last;
+        write_slot_q              <= ~write_slot_q;
       end
-    end else if (load) begin
-      skid_valid_q <= 1'b1;
-      skid_last_q  <= load_last;
+      if (taken) begin
+        read_slot_q <= ~read_slot_q;
+      end
+      held_q       <= held_q + {1'b0, load} - {1'b0, taken};
+      last_taken_q <= taken & pix_tlast;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_free) begin
-      if (skid_valid_q) begin
-        out_data_q <= skid_data_q;
-        out_user_q <= skid_user_q;
-      end else if (load) begin
-        out_data_q <= load_data;
-        out_user_q <= load_user;
-      end
-    end else if (load) begin
-      skid_data_q <= load_data;
-      skid_user_q <= load_user;
+    if (load) begin
+      slot_data_q[write_slot_q] <= load_data;
+      slot_user_q[write_slot_q] <= load_user;
     end
   end
 
-  assign pix_tvalid = out_valid_q;
-  assign pix_tdata  = out_data_q;
-  assign pix_tuser  = out_user_q;
-  assign pix_tlast  = out_last_q;
+  assign pix_tvalid = held_q != 2'd0;
+  assign pix_tdata  = slot_data_q[read_slot_q];
+  assign pix_tuser  = slot_user_q[read_slot_q];
+  assign pix_tlast  = slot_last_q[read_slot_q];
 
   // ==========================================================================
   // Frame end
@@ -283,7 +286,7 @@ module orkney_pixels (
       march_cycles_q <= '0;
     end else begin
       token_seen_q <= (token_seen_q | token_pop) & ~frame_end;
-      beats_done_q <= (beats_done_q | (pix_tvalid & pix_tready & pix_tlast)) & ~frame_end;
+      beats_done_q <= (beats_done_q | last_taken_q) & ~frame_end;
       done_q       <= frame_end;
       done_held_q  <= done_q;
 
@@ -300,7 +303,7 @@ module orkney_pixels (
       end
 
       if (token_pop) begin
-        steps_q <= head_data[31:0];
+        steps_q <= arrival[31:0];
       end
 
       // Results change at the clk edge where the register domain counts the

@@ -24,7 +24,6 @@ module orkney_refill (
   output logic        token_valid,
   input  logic        token_ready,
 
-  output logic        record_mode,
   output logic        march_start
 );
 
@@ -106,7 +105,6 @@ module orkney_refill (
   logic [1:0]  rf_kind_q;
   logic [63:0] rf_data_q;
   logic        token_valid_q;
-  logic        record_mode_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,7 +115,6 @@ module orkney_refill (
       rf_valid_q         <= 1'b0;
       rf_kind_q          <= KIND_CONFIG;
       token_valid_q      <= 1'b0;
-      record_mode_q      <= 1'b0;
     end else begin
       ready_seen_q       <= rf_ready;
       token_ready_seen_q <= token_ready;
@@ -129,9 +126,8 @@ module orkney_refill (
       end
 
       if (frame_start) begin
-        phase_q       <= PHASE_CONFIG;
-        count_q       <= '0;
-        record_mode_q <= 1'b0;
+        phase_q <= PHASE_CONFIG;
+        count_q <= '0;
       end else if (launch) begin
         count_q <= count_q + 12'd1;
         case (phase_q)
@@ -143,9 +139,8 @@ module orkney_refill (
           end
           PHASE_POSTS: begin
             if (count_q == LAST_POST) begin
-              phase_q       <= PHASE_DESCRIPTORS;
-              count_q       <= '0;
-              record_mode_q <= 1'b1;
+              phase_q <= PHASE_DESCRIPTORS;
+              count_q <= '0;
             end
           end
           PHASE_DESCRIPTORS: begin
@@ -173,6 +168,5 @@ module orkney_refill (
   assign rf_kind     = rf_kind_q;
   assign rf_data     = rf_data_q;
   assign token_valid = token_valid_q;
-  assign record_mode = record_mode_q;
 
 endmodule

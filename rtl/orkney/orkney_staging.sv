@@ -1,5 +1,5 @@
 // ============================================================================
-// orkney_staging.sv           Staging FIFO and record queue, 512 x 64
+// orkney_staging.sv           Post staging FIFO, 512 x 64
 // ============================================================================
 
 module orkney_staging (
@@ -7,7 +7,6 @@ module orkney_staging (
   input  logic        rst_n,
   input  logic        write_enable,
   input  logic [63:0] write_data,
-  output logic        full,
   output logic        out_valid,
   output logic [63:0] out_data,
   input  logic        out_pop
@@ -19,22 +18,19 @@ module orkney_staging (
 
   logic [9:0]  write_pointer_q;
   logic [9:0]  read_pointer_q;
-  logic [9:0]  stored;
   logic        issued_q;
   logic        captured_q;
   logic [2:0]  queue_count;
   logic [2:0]  pending;
   logic        issue;
 
-  // Words still in the SRAMs, 0 to 512
-  assign stored  = write_pointer_q - read_pointer_q;
-  assign full    = stored[9];
+  // The fetch unit's credits keep the FIFO from overflowing, so only
+  // emptiness is tested here.
+  assign pending = queue_count + {2'd0, issued_q} + {2'd0, captured_q};
+  assign issue   = write_pointer_q != read_pointer_q && pending < 3'd4;
 
   // A read is issued only when the output queue can take it and the two
   // reads ahead of it, so a stalled consumer never loses a word.
-  assign pending = queue_count + {2'd0, issued_q} + {2'd0, captured_q};
-  assign issue   = stored != 10'd0 && pending < 3'd4;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer_q <= '0;

@@ -26,8 +26,7 @@ registers_SOURCES := $(RTL)/orkney_registers.sv $(RTL)/orkney_clocks.sv $(COMMON
                      $(COMMON)/reset_sync.sv $(COMMON)/sync_2ff.sv $(KIT_MODELS)
 fetch_SOURCES     := $(RTL)/orkney_fetch.sv $(RTL)/orkney_staging.sv $(RTL)/orkney_queue.sv \
                      $(COMMON)/sram_2p_512x32.sv $(KIT_MODELS)
-pixels_SOURCES    := $(RTL)/orkney_pixels.sv $(RTL)/orkney_staging.sv $(RTL)/orkney_queue.sv \
-                     $(COMMON)/chain_rx.sv $(COMMON)/sram_2p_512x32.sv $(KIT_MODELS)
+pixels_SOURCES    := $(RTL)/orkney_pixels.sv $(RTL)/orkney_record_queue.sv $(COMMON)/chain_rx.sv
 top_SOURCES       := $(wildcard $(RTL)/*.sv) $(wildcard $(COMMON)/*.sv) $(wildcard $(ROOT)/rtl/march/*.sv) \
                      $(KIT_MODELS)
 

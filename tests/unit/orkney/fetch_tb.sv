@@ -22,7 +22,6 @@ module fetch_tb;
   logic [63:0]  write_data;
   logic         credit_return;
   logic         axi_error;
-  logic         full;
   logic         out_valid;
   logic [63:0]  out_data;
   logic         out_pop = 1'b0;
@@ -38,7 +37,6 @@ module fetch_tb;
     .rst_n        (rst_n),
     .write_enable (write_enable),
     .write_data   (write_data),
-    .full         (full),
     .out_valid    (out_valid),
     .out_data     (out_data),
     .out_pop      (out_pop)

@@ -15,13 +15,6 @@ module pixels_tb;
   logic [19:0] px_tag = '0;
   logic [63:0] px_data = '0;
   logic        px_ready;
-  logic        record_mode = 1'b1;
-  logic        staging_full;
-  logic        record_write;
-  logic [63:0] record_data;
-  logic        staging_valid;
-  logic [63:0] staging_data;
-  logic        record_pop;
   logic        pix_tvalid;
   logic        pix_tready = 1'b0;
   logic [63:0] pix_tdata;
@@ -50,13 +43,6 @@ module pixels_tb;
     .px_tag        (px_tag),
     .px_data       (px_data),
     .px_ready      (px_ready),
-    .record_mode   (record_mode),
-    .staging_full  (staging_full),
-    .record_write  (record_write),
-    .record_data   (record_data),
-    .staging_valid (staging_valid),
-    .staging_data  (staging_data[34:0]),
-    .record_pop    (record_pop),
     .pix_tvalid    (pix_tvalid),
     .pix_tready    (pix_tready),
     .pix_tdata     (pix_tdata),
@@ -66,17 +52,6 @@ module pixels_tb;
     .frame_done    (frame_done),
     .step_count    (step_count),
     .march_cycles  (march_cycles)
-  );
-
-  orkney_staging u_staging (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .write_enable (record_write),
-    .write_data   (record_data),
-    .full         (staging_full),
-    .out_valid    (staging_valid),
-    .out_data     (staging_data),
-    .out_pop      (record_pop)
   );
 
   task automatic check(input string what, input logic [63:0] seen, input logic [63:0] expected);
@@ -114,7 +89,9 @@ module pixels_tb;
 
   // Terrain groups as beats and runs, then the column-end record; columns
   // are interleaved as the partitions would send them.
-  task automatic make_frame(input int run_weight, input logic [31:0] steps);
+  // A burst frame opens with one run record from each of columns 0 to 96:
+  // the expansion takes the first and the queue must hold the other 96.
+  task automatic make_frame(input int run_weight, input logic [31:0] steps, input bit burst);
     int active [$];
     column_items.delete();
     for (int ray = 0; ray < 2560; ray++) begin
@@ -122,7 +99,7 @@ module pixels_tb;
       int group;
       int full_groups;
       first_item[ray] = column_items.size();
-      case ($urandom_range(0, 3))
+      case (burst && ray < 97 ? 0 : $urandom_range(0, 3))
         0:       horizon = 1024;
         1:       horizon = 8 * $urandom_range(0, 127);
         default: horizon = $urandom_range(0, 1024);
@@ -132,7 +109,7 @@ module pixels_tb;
       while (group < full_groups) begin
         int length;
         length = $urandom_range(1, (full_groups - group) < 128 ? (full_groups - group) : 128);
-        if ($urandom_range(0, 99) < run_weight) begin
+        if ($urandom_range(0, 99) < run_weight || (burst && ray < 97)) begin
           logic [7:0] shade;
           shade = 8'($urandom_range(1, 255));
           column_items.push_back({2'd1, 1'(ray / 1280), 11'(ray % 1280), 8'(group), 48'd0, 8'(length), shade});
@@ -159,6 +136,11 @@ module pixels_tb;
       item_count[ray] = column_items.size() - first_item[ray];
     end
     items.delete();
+    for (int ray = 0; ray < 97 && burst; ray++) begin
+      items.push_back(column_items[first_item[ray]]);
+      first_item[ray]++;
+      item_count[ray]--;
+    end
     for (int ray = 0; ray < 2560; ray++) begin
       active.push_back(ray);
     end
@@ -243,8 +225,8 @@ module pixels_tb;
 
   // Chain beats go first: expansion never takes a cycle in which one waits
   always @(posedge clk) begin
-    if (u_pixels.expand_emit && u_pixels.head_valid && u_pixels.head_wants_stream
-        && (u_pixels.head_kind == 2'd0 || !u_pixels.end_has_run || !staging_full)) begin
+    if (u_pixels.expand_emit && u_pixels.head_valid_q && u_pixels.head_stream_q
+        && (!u_pixels.head_record_q || !u_pixels.queue_full)) begin
       $display("ERROR expansion ahead of a chain beat");
       errors++;
     end
@@ -264,19 +246,35 @@ module pixels_tb;
     if (u_pixels.token_pop) begin
       token_cycle = cycle;
     end
-    if (32'(u_staging.stored) > peak) begin
-      peak = 32'(u_staging.stored);
+    if (32'(u_pixels.u_records.count_q) > peak) begin
+      peak = 32'(u_pixels.u_records.count_q);
     end
   end
 
-  task automatic run_frame(input int run_weight, input logic [31:0] steps);
-    make_frame(run_weight, steps);
+  task automatic run_frame(input int run_weight, input logic [31:0] steps, input bit burst);
+    int held_percent;
+    make_frame(run_weight, steps, burst);
     @(negedge clk);
     march_start = 1'b1;
     march_begin = cycle + 1;
     @(negedge clk);
     march_start = 1'b0;
-    send_items();
+    if (burst) begin
+      held_percent  = ready_percent;
+      ready_percent = 0;
+      fork
+        send_items();
+        begin
+          // The whole burst is queued while the stream is stopped
+          repeat (120) @(negedge clk);
+          check("records queued in a burst", 64'(u_pixels.u_records.count_q), 64'd96);
+          check("queue full after a burst", {63'd0, u_pixels.queue_full}, 64'd1);
+          ready_percent = held_percent;
+        end
+      join
+    end else begin
+      send_items();
+    end
     while (frames_ended == 0) begin
       @(negedge clk);
     end
@@ -296,14 +294,19 @@ module pixels_tb;
     repeat (4) @(negedge clk);
 
     // Full rate, mostly beats
-    run_frame(20, 32'h0012_3456);
+    run_frame(20, 32'h0012_3456, 1'b0);
 
     // Backpressure and runs: the record queue fills and the chain stalls
     ready_percent = 35;
     send_percent  = 90;
     peak          = 0;
-    run_frame(90, 32'hFEDC_BA98);
+    run_frame(90, 32'hFEDC_BA98, 1'b0);
     check("record queue used", 64'(peak > 64), 64'd1);
+
+    // Burst of 96 run records with the stream stopped
+    ready_percent = 60;
+    send_percent  = 100;
+    run_frame(50, 32'h0000_0001, 1'b1);
 
     if (errors == 0) begin
       $display("UNIT PASS pixels_tb");
