@@ -132,10 +132,12 @@ gap.
 
 The top holds, from west to east, a region of 850 um for its own logic and
 the two staging SRAMs, the four partitions with channels of 40 um, and a
-region of 250 um for the pixel output. A south band of 60 um below the
+region of 450 um for the pixel output. The east region holds the 96-record
+queue (about 0.28 mm2 of cells) and the pixel output's other logic, about
+0.33 mm2, which is 43% of its 450 um by 1,700 um. A south band of 60 um below the
 partitions carries the clock, reset and scan wiring, and a margin of 20 um
-lies above them. With a 10 um margin all round, the die of march run 5 is
-8,501.6 um by 1,705.9 um, a strip of 4.98:1, against the plan's 7.0 to
+lies above them. With a 10 um margin all round, the die is about 8,780 um
+by 1,720 um, a strip of 5.1:1, against the plan's 7.0 to
 7.5 mm by 1.40 to 1.50 mm. The band and the north margin take only repeaters, and the
 channels take no cell.
 

@@ -63,7 +63,7 @@ export HOLD_SLACK_MARGIN   = 0.08
 # Regions of the top around the four partitions, in um. The partition's
 # outline is chosen from these so that the top stays a 5:1 strip.
 export TOP_WEST_REGION     = 850
-export TOP_EAST_REGION     = 250
+export TOP_EAST_REGION     = 450
 export TOP_CHANNEL         = 40
 export TOP_SOUTH_BAND      = 60
 export TOP_NORTH_MARGIN    = 20

@@ -10,6 +10,10 @@ export VERILOG_FILES       = $(sort $(wildcard $(RTL_DIR)/common/*.sv)) \
                              $(sort $(wildcard $(RTL_DIR)/orkney/*.sv))
 export SDC_FILE            = $(ORKNEY_SDC)
 
+# The record queue is 96 entries of 34 bits in flops, which Yosys sees as
+# one memory of 4,352 bits, above the flow's stock limit of 4,096
+export SYNTH_MEMORY_MAX_BITS = 8192
+
 # ------------------------------------------------------------ partition ----
 # The partition enters as a macro, by the views of its placed database
 MARCH_VIEWS                = $(PROJECT_DIR)/build/march/results/ihp-sg13g2/march/base
