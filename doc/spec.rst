@@ -509,6 +509,14 @@ groups less 1   7       ``count - 1`` of a run record, ``126 - g`` of a column-e
 shade           8       shade of a run record, 0 for a column-end record
 ==============  ======  ===========================================================
 
+The 96 records are counted over three stages. A push is registered first and
+written to one of 94 entries in the next cycle, so the push decision never meets
+the enables of the entries in its own cycle. A pair of output registers is
+refilled from the entries whenever it has room, decided from flops alone, and the
+expansion pops only from this pair. The count caps the three stages at 96 and the
+pair is full whenever the entries could hold more, so 94 entries are enough. A
+pushed record can be popped three cycles later at the earliest.
+
 When all partitions' rays end together, each slot gives a column-end record and,
 soon after, its next ray's first run record, so 2 x 4 x ``N`` records arrive in
 a burst of about 16 cycles. At 12 rays in flight, the largest accepted ``N``,
@@ -526,7 +534,10 @@ are queued as a run of shade 0. A record that waits for room in the queue does
 not hold back expansion, because only expansion frees the queue. ``pix_tlast``
 marks the frame's 327,680th beat, counted at the port.
 
-The item at the head of the chain receiver is registered before it is handled.
+The item at the head of the chain receiver is registered twice before it is
+handled, because the receiver stands at the chain end, away from the stream
+output. The end token is taken from the receiver in the cycle it leaves it, and
+that edge ends the frame's cycle count.
 Beats leave through two output entries that are written in turn and read in
 turn. ``pix_tready`` arrives 3.4 ns into the cycle, so it moves only the read
 side: the entry select, the entry count and a flop that records the frame's

@@ -36,11 +36,16 @@ module orkney_pixels (
   // Chain receiver
   // ==========================================================================
 
-  logic        arrival_valid;
-  logic [85:0] arrival;
+  logic        receiver_valid;
+  logic [85:0] receiver_data;
+  logic        receiver_pop;
+  logic        arrival_valid_q;
+  logic [85:0] arrival_q;
   logic        arrival_pop;
   logic [1:0]  arrival_kind;
   logic [7:0]  arrival_group;
+  logic        token_pop;
+  logic        token_taken_q;
 
   chain_rx #(.WIDTH(86)) u_receiver (
     .clk       (clk),
@@ -48,13 +53,36 @@ module orkney_pixels (
     .in_valid  (px_valid),
     .in_data   ({px_kind, px_tag, px_data}),
     .in_ready  (px_ready),
-    .out_valid (arrival_valid),
-    .out_data  (arrival),
-    .out_pop   (arrival_pop)
+    .out_valid (receiver_valid),
+    .out_data  (receiver_data),
+    .out_pop   (receiver_pop)
   );
 
-  assign arrival_kind  = arrival[85:84];
-  assign arrival_group = arrival[71:64];
+  // The receiver stands at the chain end, away from the stream output, so
+  // its read mux drives only this register.
+  assign receiver_pop = ~arrival_valid_q | arrival_pop;
+  assign token_pop    = receiver_pop & receiver_valid & receiver_data[85:84] == KIND_TOKEN;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_valid_q <= 1'b0;
+      token_taken_q   <= 1'b0;
+    end else begin
+      if (receiver_pop) begin
+        arrival_valid_q <= receiver_valid;
+      end
+      token_taken_q <= token_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (receiver_pop) begin
+      arrival_q <= receiver_data;
+    end
+  end
+
+  assign arrival_kind  = arrival_q[85:84];
+  assign arrival_group = arrival_q[71:64];
 
   // ==========================================================================
   // Head item
@@ -69,7 +97,6 @@ module orkney_pixels (
   logic        head_pop;
   logic        stream_space;
   logic        queue_full;
-  logic        token_pop;
 
   // The head item is registered with its handling decoded, so the chain
   // receiver's read mux stays off the paths into the stream and the queue.
@@ -84,7 +111,7 @@ module orkney_pixels (
       head_record_q <= 1'b0;
       head_run_q    <= 1'b0;
     end else if (arrival_pop) begin
-      head_valid_q  <= arrival_valid;
+      head_valid_q  <= arrival_valid_q;
       head_stream_q <= arrival_kind == KIND_BEAT || (arrival_kind == KIND_COLUMN_END && !arrival_group[7]);
       head_record_q <= arrival_kind == KIND_RUN || (arrival_kind == KIND_COLUMN_END && arrival_group < 8'd127);
       head_run_q    <= arrival_kind == KIND_RUN;
@@ -93,14 +120,13 @@ module orkney_pixels (
 
   always_ff @(posedge clk) begin
     if (arrival_pop) begin
-      head_tag_q  <= {arrival[83:72], arrival[70:64]};
-      head_data_q <= arrival[63:0];
+      head_tag_q  <= {arrival_q[83:72], arrival_q[70:64]};
+      head_data_q <= arrival_q[63:0];
     end
   end
 
   assign head_pop    = head_valid_q & (~head_stream_q | stream_space) & (~head_record_q | ~queue_full);
   assign arrival_pop = ~head_valid_q | head_pop;
-  assign token_pop   = arrival_pop & arrival_valid & arrival_kind == KIND_TOKEN;
 
   // ==========================================================================
   // Record queue
@@ -285,7 +311,7 @@ module orkney_pixels (
       step_count_q   <= '0;
       march_cycles_q <= '0;
     end else begin
-      token_seen_q <= (token_seen_q | token_pop) & ~frame_end;
+      token_seen_q <= (token_seen_q | token_taken_q) & ~frame_end;
       beats_done_q <= (beats_done_q | last_taken_q) & ~frame_end;
       done_q       <= frame_end;
       done_held_q  <= done_q;
@@ -294,16 +320,18 @@ module orkney_pixels (
         counting_q <= 1'b1;
         cycles_q   <= '0;
       end else begin
-        if (token_pop) begin
+        if (token_taken_q) begin
           counting_q <= 1'b0;
         end
-        if (counting_q) begin
+        if (counting_q & ~token_taken_q) begin
           cycles_q <= cycles_q + 32'd1;
         end
       end
 
-      if (token_pop) begin
-        steps_q <= arrival[31:0];
+      // The token is decoded a cycle after it leaves the receiver, so that
+      // cycle is not counted
+      if (token_taken_q) begin
+        steps_q <= arrival_q[31:0];
       end
 
       // Results change at the clk edge where the register domain counts the

@@ -1,5 +1,5 @@
 // ============================================================================
-// orkney_record_queue.sv      Run record queue, 96 entries in flops
+// orkney_record_queue.sv      Run record queue, 96 records in flops
 // ============================================================================
 
 module orkney_record_queue #(
@@ -16,71 +16,137 @@ module orkney_record_queue #(
   output logic [WIDTH-1:0] out_data
 );
 
-  localparam int POINTER = $clog2(DEPTH);
+  // The count covers the write register, the entries and the output pair.
+  // The output pair refills whenever it has room, so the entries never hold
+  // more than DEPTH - 2 records.
+  localparam int ENTRIES = DEPTH - 2;
+  localparam int POINTER = $clog2(ENTRIES);
+  localparam int COUNT   = $clog2(DEPTH + 1);
 
-  logic [WIDTH-1:0]   entries_q [DEPTH];
-  logic [POINTER-1:0] write_q;
-  logic [DEPTH-1:0]   read_select_q;
-  logic [POINTER:0]   count_q;
+  logic [COUNT-1:0]   count_q;
   logic               full_q;
-  logic               valid_q;
+  logic               write_valid_q;
+  logic [WIDTH-1:0]   write_data_q;
+  logic [POINTER-1:0] write_q;
+  logic [WIDTH-1:0]   entries_q [ENTRIES];
+  logic [COUNT-1:0]   stored_q;
+  logic [COUNT-1:0]   stored_next;
+  logic               stored_valid_q;
+  logic [ENTRIES-1:0] read_select_q;
+  logic               refill;
+  logic [WIDTH-1:0]   read_data;
+  logic [WIDTH-1:0]   output_q [2];
+  logic               output_write_q;
+  logic               output_read_q;
+  logic [1:0]         output_count_q;
 
   // ==========================================================================
-  // Pointers and count
+  // Count and full
   // ==========================================================================
 
-  // The read side uses a one-hot select, so that no pointer bit drives the
-  // select of every entry. Full and valid are flops of their own, since
-  // both gate the record path on the far side of the queue.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_q       <= '0;
-      read_select_q <= DEPTH'(1);
-      count_q       <= '0;
-      full_q        <= 1'b0;
-      valid_q       <= 1'b0;
-    end else begin
-      if (push) begin
-        write_q <= (write_q == POINTER'(DEPTH - 1)) ? '0 : write_q + 1'b1;
-      end
-      if (pop) begin
-        read_select_q <= {read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]};
-      end
-      if (push & ~pop) begin
-        count_q <= count_q + 1'b1;
-        full_q  <= count_q == (POINTER + 1)'(DEPTH - 1);
-        valid_q <= 1'b1;
-      end else if (pop & ~push) begin
-        count_q <= count_q - 1'b1;
-        full_q  <= 1'b0;
-        valid_q <= count_q != (POINTER + 1)'(1);
-      end
+      count_q <= '0;
+      full_q  <= 1'b0;
+    end else if (push & ~pop) begin
+      count_q <= count_q + 1'b1;
+      full_q  <= count_q == COUNT'(DEPTH - 1);
+    end else if (pop & ~push) begin
+      count_q <= count_q - 1'b1;
+      full_q  <= 1'b0;
     end
   end
 
   // ==========================================================================
-  // Entries
+  // Write register and entries
   // ==========================================================================
+
+  // A push is registered before it is written, so the push decision does not
+  // reach the enable of every entry in its own cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid_q <= 1'b0;
+      write_q       <= '0;
+    end else begin
+      write_valid_q <= push;
+      if (write_valid_q) begin
+        write_q <= (write_q == POINTER'(ENTRIES - 1)) ? '0 : write_q + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      write_data_q <= push_data;
+    end
+  end
 
   // Entries need no reset, since none is read before it is written
   always_ff @(posedge clk) begin
-    if (push) begin
-      entries_q[write_q] <= push_data;
+    if (write_valid_q) begin
+      entries_q[write_q] <= write_data_q;
     end
   end
 
   // ==========================================================================
-  // Read select
+  // Read select and refill
   // ==========================================================================
 
+  // The refill depends on flops alone, so a pop moves only the output pair.
+  // The read side uses a one-hot select, so that no pointer bit drives the
+  // select of every entry.
+  assign refill      = stored_valid_q & ~output_count_q[1];
+  assign stored_next = stored_q + COUNT'(write_valid_q) - COUNT'(refill);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_q       <= '0;
+      stored_valid_q <= 1'b0;
+      read_select_q  <= ENTRIES'(1);
+    end else begin
+      stored_q       <= stored_next;
+      stored_valid_q <= stored_next != '0;
+      if (refill) begin
+        read_select_q <= {read_select_q[ENTRIES-2:0], read_select_q[ENTRIES-1]};
+      end
+    end
+  end
+
   always_comb begin
-    out_data = '0;
-    for (int index = 0; index < DEPTH; index++) begin
-      out_data = out_data | (entries_q[index] & {WIDTH{read_select_q[index]}});
+    read_data = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      read_data = read_data | (entries_q[index] & {WIDTH{read_select_q[index]}});
+    end
+  end
+
+  // ==========================================================================
+  // Output pair
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_write_q <= 1'b0;
+      output_read_q  <= 1'b0;
+      output_count_q <= '0;
+    end else begin
+      if (refill) begin
+        output_write_q <= ~output_write_q;
+      end
+      if (pop) begin
+        output_read_q <= ~output_read_q;
+      end
+      output_count_q <= output_count_q + {1'b0, refill} - {1'b0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill) begin
+      output_q[output_write_q] <= read_data;
     end
   end
 
   assign full      = full_q;
-  assign out_valid = valid_q;
+  assign out_valid = output_count_q != 2'd0;
+  assign out_data  = output_q[output_read_q];
 
 endmodule

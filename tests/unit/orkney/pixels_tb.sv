@@ -238,8 +238,9 @@ module pixels_tb;
 
   int march_begin;
   int token_cycle;
-  int cycle = 0;
-  int peak  = 0;
+  int cycle       = 0;
+  int peak        = 0;
+  int stored_peak = 0;
 
   always @(posedge clk) begin
     cycle++;
@@ -248,6 +249,9 @@ module pixels_tb;
     end
     if (32'(u_pixels.u_records.count_q) > peak) begin
       peak = 32'(u_pixels.u_records.count_q);
+    end
+    if (32'(u_pixels.u_records.stored_q) > stored_peak) begin
+      stored_peak = 32'(u_pixels.u_records.stored_q);
     end
   end
 
@@ -307,6 +311,9 @@ module pixels_tb;
     ready_percent = 60;
     send_percent  = 100;
     run_frame(50, 32'h0000_0001, 1'b1);
+
+    // The output pair and write register take two of the 96 records
+    check("entries used", 64'(stored_peak), 64'd94);
 
     if (errors == 0) begin
       $display("UNIT PASS pixels_tb");
