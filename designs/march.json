@@ -45,6 +45,7 @@
       "rtl/orkney/orkney_pixels.sv",
       "rtl/orkney/orkney_queue.sv",
       "rtl/orkney/orkney_rays.sv",
+      "rtl/orkney/orkney_record_queue.sv",
       "rtl/orkney/orkney_refill.sv",
       "rtl/orkney/orkney_registers.sv",
       "rtl/orkney/orkney_staging.sv",

@@ -12,3 +12,5 @@ orkney_04,orkney,3_place,-16.290,-3141.713,-0.454,2311.26,,12173335,orkney_04_ch
 march_06,march,3_place,-0.358,-1.806,-0.199,13.35,,1424181,
 orkney_05,orkney,3_place,-14.189,-2749.017,0.030,2330.28,,12410484,
 orkney_06,orkney,3_place,-9.184,-243.407,-0.215,,,,orkney_06_record_queue.rst
+orkney_07,orkney,3_place,-9.123,-300.543,-0.136,,,,orkney_07_spread_queue.rst
+orkney_08,orkney,3_3_place_gp,,,,,,,orkney_07_spread_queue.rst

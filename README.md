@@ -29,7 +29,7 @@ path.
 | March throughput (`bench_steps_per_kcycle`) | at least 3,950 | 3,945, **miss** | bench `+test=workload` on RTL, 0f0510c |
 | Image against the reference model | every pixel, once | exact in all 9 cases | bench, 7 of 8 runs pass, 255fc13 |
 | Partition worst setup, placed, slow, func, 5% OCV | at least -0.43 ns (5% of the period) | -0.358 ns | march run 6, 6e5cb92 |
-| Top worst setup, placed, slow, func, 5% OCV | at least -0.43 ns | -9.184 ns, **miss** | orkney run 6, 87ceb9d |
+| Top worst setup, placed, slow, func, 5% OCV | at least -0.43 ns | -9.123 ns, **miss** | orkney run 7, 879b516 |
 | Partition logic cells at first synthesis | about 17,000 planned | about 49,600 (3 times) | runs/march_size.rst, 5272206 |
 | Partition outline and start utilization | 52% | 1,811 x 1,637 um, 51.9% | march run 6, 6e5cb92 |
 | Top outline | 5:1 strip | 8,684 x 1,740 um, 4.99:1 | orkney run 6, 87ceb9d |
@@ -42,7 +42,8 @@ path.
 
 The throughput miss comes from the refill chain dealing 636 to 648 rays to
 the four partitions instead of 640 each (runs/bench_01_throughput.rst). The
-top's miss is the record queue's own read path (runs/orkney_06_record_queue.rst).
+top's miss is the record queue's own read, whose cells the placer spreads
+over the whole strip (runs/orkney_07_spread_queue.rst).
 
 ## Using it
 
