@@ -20,21 +20,18 @@ module orkney_record_queue #(
   // The output pair refills whenever it has room, so the entries never hold
   // more than DEPTH - 2 records.
   localparam int ENTRIES = DEPTH - 2;
-  localparam int POINTER = $clog2(ENTRIES);
   localparam int COUNT   = $clog2(DEPTH + 1);
 
   logic [COUNT-1:0]   count_q;
   logic               full_q;
   logic               write_valid_q;
   logic [WIDTH-1:0]   write_data_q;
-  logic [POINTER-1:0] write_q;
+  logic [ENTRIES-1:0] valid_q;
+  logic [ENTRIES:0]   valid_above;
+  logic [ENTRIES-1:0] valid_below;
+  logic [ENTRIES-1:0] load;
   logic [WIDTH-1:0]   entries_q [ENTRIES];
-  logic [COUNT-1:0]   stored_q;
-  logic [COUNT-1:0]   stored_next;
-  logic               stored_valid_q;
-  logic [ENTRIES-1:0] read_select_q;
   logic               refill;
-  logic [WIDTH-1:0]   read_data;
   logic [WIDTH-1:0]   output_q [2];
   logic               output_write_q;
   logic               output_read_q;
@@ -58,7 +55,7 @@ module orkney_record_queue #(
   end
 
   // ==========================================================================
-  // Write register and entries
+  // Write register
   // ==========================================================================
 
   // A push is registered before it is written, so the push decision does not
@@ -66,12 +63,8 @@ module orkney_record_queue #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid_q <= 1'b0;
-      write_q       <= '0;
     end else begin
       write_valid_q <= push;
-      if (write_valid_q) begin
-        write_q <= (write_q == POINTER'(ENTRIES - 1)) ? '0 : write_q + 1'b1;
-      end
     end
   end
 
@@ -81,41 +74,50 @@ module orkney_record_queue #(
     end
   end
 
-  // Entries need no reset, since none is read before it is written
-  always_ff @(posedge clk) begin
-    if (write_valid_q) begin
-      entries_q[write_q] <= write_data_q;
-    end
-  end
-
   // ==========================================================================
-  // Read select and refill
+  // Shifting entries
   // ==========================================================================
 
-  // The refill depends on flops alone, so a pop moves only the output pair.
-  // The read side uses a one-hot select, so that no pointer bit drives the
-  // select of every entry.
-  assign refill      = stored_valid_q & ~output_count_q[1];
-  assign stored_next = stored_q + COUNT'(write_valid_q) - COUNT'(refill);
+  // Entry 0 is the oldest record and the valid bits form a thermometer code.
+  // A refill moves every entry one place towards entry 0, and the write
+  // register fills the first free place after that move. Every entry then
+  // reads only its neighbours, so the queue needs no wide read multiplexer
+  // and places as a compact column.
+  assign refill      = valid_q[0] & ~output_count_q[1];
+  assign valid_above = {1'b0, valid_q};
+  assign valid_below = {valid_q[ENTRIES-2:0], 1'b1};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stored_q       <= '0;
-      stored_valid_q <= 1'b0;
-      read_select_q  <= ENTRIES'(1);
-    end else begin
-      stored_q       <= stored_next;
-      stored_valid_q <= stored_next != '0;
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
       if (refill) begin
-        read_select_q <= {read_select_q[ENTRIES-2:0], read_select_q[ENTRIES-1]};
+        load[index] = write_valid_q & valid_q[index] & ~valid_above[index+1];
+      end else begin
+        load[index] = write_valid_q & ~valid_q[index] & valid_below[index];
       end
     end
   end
 
-  always_comb begin
-    read_data = '0;
-    for (int index = 0; index < ENTRIES; index++) begin
-      read_data = read_data | (entries_q[index] & {WIDTH{read_select_q[index]}});
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+    end else if (refill & ~write_valid_q) begin
+      valid_q <= valid_above[ENTRIES:1];
+    end else if (write_valid_q & ~refill) begin
+      valid_q <= valid_q | valid_below;
+    end
+  end
+
+  // Entries need no reset, since none is read before it is written
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < ENTRIES - 1; index++) begin
+      if (load[index]) begin
+        entries_q[index] <= write_data_q;
+      end else if (refill) begin
+        entries_q[index] <= entries_q[index+1];
+      end
+    end
+    if (load[ENTRIES-1]) begin
+      entries_q[ENTRIES-1] <= write_data_q;
     end
   end
 
@@ -141,7 +143,7 @@ module orkney_record_queue #(
 
   always_ff @(posedge clk) begin
     if (refill) begin
-      output_q[output_write_q] <= read_data;
+      output_q[output_write_q] <= entries_q[0];
     end
   end
 

@@ -338,21 +338,30 @@ module orkney_view (
   // Config beats
   // ==========================================================================
 
-  logic signed [25:0] origin_base;
-  logic signed [25:0] origin_offset;
-  logic signed [25:0] origin;
+  logic signed [25:0] origin_x;
+  logic signed [25:0] origin_y;
+  logic signed [25:0] origin_q [4];
 
-  // Index 0 to 3 give x0 and y0 of each eye, from one adder
-  assign origin_base   = signed'({2'b00, config_index[0] ? pose_y : pose_x, 8'd0});
-  assign origin_offset = 26'(config_index[0] ? offset_y_q : offset_x_q);
-  assign origin        = config_index[1] ? origin_base + origin_offset : origin_base - origin_offset;
+  // Index 0 to 3 give x0 and y0 of each eye. They are registered, because
+  // the refill sequencer selects a config beat by its count in the cycle
+  // that launches it; pose and offsets are settled long before the config
+  // beats start.
+  assign origin_x = signed'({2'b00, pose_x, 8'd0});
+  assign origin_y = signed'({2'b00, pose_y, 8'd0});
+
+  always_ff @(posedge clk) begin
+    origin_q[0] <= origin_x - 26'(offset_x_q);
+    origin_q[1] <= origin_y - 26'(offset_y_q);
+    origin_q[2] <= origin_x + 26'(offset_x_q);
+    origin_q[3] <= origin_y + 26'(offset_y_q);
+  end
 
   always_comb begin
     case (config_index)
       4'd0,
       4'd1,
       4'd2,
-      4'd3:    config_data = 48'(origin);
+      4'd3:    config_data = 48'(origin_q[config_index[1:0]]);
       4'd4:    config_data = {4'd0, centre_q, 12'd0, pose_height};
       4'd5:    config_data = {16'd0, inverse_focal_q, focal_q};
       4'd6:    config_data = {12'd0, focal_height_q};

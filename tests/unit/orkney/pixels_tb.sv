@@ -250,8 +250,8 @@ module pixels_tb;
     if (32'(u_pixels.u_records.count_q) > peak) begin
       peak = 32'(u_pixels.u_records.count_q);
     end
-    if (32'(u_pixels.u_records.stored_q) > stored_peak) begin
-      stored_peak = 32'(u_pixels.u_records.stored_q);
+    if ($countones(u_pixels.u_records.valid_q) > stored_peak) begin
+      stored_peak = $countones(u_pixels.u_records.valid_q);
     end
   end
 
