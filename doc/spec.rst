@@ -370,10 +370,15 @@ lost.
 -------------------
 
 Each partition's hop forwards items from the west (upstream) receiver and its
-own three queues, one item per cycle. The upstream receiver and the local
-queues take turns, and the local queues rotate among themselves. Upstream
-carries the items of every partition to the west, so a four-way rotation would
-starve it. The end token is forwarded
+own three queues, one item per cycle. An item in the upstream receiver always
+goes first, and the local queues take the remaining cycles in rotation among
+themselves. A local item waits only while the partitions to the west keep the
+chain busy, and their loops stall once their own queues fill, so it is never
+held past the west's items of the frame. Rays in step give a burst of items
+at the start of every round, and the partitions drift apart in phase until
+their bursts no longer meet. The west then runs ahead, in the order in which
+the refill chain deals descriptors, so the last partition does not take an
+extra round of rays at the end of the frame. The end token is forwarded
 once it is at the head of the upstream receiver, the frame's mark has arrived on
 the refill chain, every column launched has had its column-end record sent, and
 the three queues and the packer are empty. The token carries the frame's retired
@@ -572,7 +577,11 @@ through a reset flop cannot clear the chains.
 Scan has 20 chains. ``scan_in[3:0]`` and ``scan_out[3:0]`` serve the top's own
 flops, and chains ``4p + 4`` to ``4p + 7`` serve ``u_march``\ p. Chains do not
 cross a partition boundary and SRAMs are not on chains. Clock gates are
-``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on the test enable.
+``sg13g2_slgcp_1``. The divider's gate stands behind the ``clock_gate``
+wrapper, and synthesis adds one gate for each group of 8 or more registers
+that share an enable. ``scan_en`` drives the test enable of every gate.
+Every chain ends on a flop with an asynchronous reset, so that ``scan_out`` is
+known from reset on in functional mode.
 
 11 Throughput
 =============

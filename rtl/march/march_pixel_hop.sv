@@ -120,14 +120,13 @@ module march_pixel_hop (
   end
 
   // ==========================================================================
-  // Round robin
+  // Arbitration
   // ==========================================================================
 
   logic       ready_seen_q;
   logic [3:0] request;
   logic       upstream_request;
   logic       local_request;
-  logic [1:0] last_q;
   logic [1:0] last_local_q;
   logic [1:0] local_grant;
   logic [1:0] grant;
@@ -176,16 +175,11 @@ module march_pixel_hop (
     endcase
   end
 
-  // Upstream and local take turns. Upstream carries the items of every
-  // partition to the west, so a four-way rotation would starve it and stall
-  // the western loops.
-  always_comb begin
-    if (last_q == SOURCE_UPSTREAM) begin
-      grant = local_request ? local_grant : SOURCE_UPSTREAM;
-    end else begin
-      grant = upstream_request ? SOURCE_UPSTREAM : local_grant;
-    end
-  end
+  // Upstream goes first and the local queues take the free cycles. The west
+  // then runs ahead in phase, in the order in which the refill chain deals
+  // descriptors. With the east ahead, the last partition took an extra round
+  // of rays and ran it alone at the end of the frame.
+  assign grant = upstream_request ? SOURCE_UPSTREAM : local_grant;
 
   assign granted = upstream_request | local_request;
 
@@ -204,14 +198,10 @@ module march_pixel_hop (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_seen_q <= 1'b0;
-      last_q       <= SOURCE_UPSTREAM;
       last_local_q <= SOURCE_END;
       px_out_valid <= 1'b0;
     end else begin
       ready_seen_q <= px_out_ready;
-      if (launch) begin
-        last_q <= grant;
-      end
       if (launch & (grant != SOURCE_UPSTREAM)) begin
         last_local_q <= grant;
       end

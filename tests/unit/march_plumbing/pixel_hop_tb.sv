@@ -160,13 +160,14 @@ module pixel_hop_tb;
   int   rotation_breaks = 0;
   int   last_local      = 3;
 
-  // Upstream alternates with the local queues, which rotate among themselves
-  function automatic int expected_next(int last, int local_last);
-    if (last != 0) begin
+  // Upstream goes first, and the local queues rotate among themselves
+  function automatic int expected_next(logic upstream_waiting, int local_last);
+    if (upstream_waiting) begin
       return 0;
     end
     return (local_last % 3) + 1;
   endfunction
+  logic upstream_waiting = 1'b0;
   logic check_rotation = 1'b0;
   int   tokens_out = 0;
   logic [63:0] token_data;
@@ -204,7 +205,7 @@ module pixel_hop_tb;
           end
         end
         received[source]++;
-        if (check_rotation && last_source >= 0 && source != expected_next(last_source, last_local)) begin
+        if (check_rotation && last_source >= 0 && source != expected_next(upstream_waiting, last_local)) begin
           rotation_breaks++;
         end
         last_source = source;
@@ -213,6 +214,7 @@ module pixel_hop_tb;
         end
       end
     end
+    upstream_waiting = dut.upstream_request;
   end
 
   // ==========================================================================
@@ -269,6 +271,8 @@ module pixel_hop_tb;
 
   int token_position;
   int last_end_position;
+  int local_before;
+  int upstream_before;
 
   initial begin
     repeat (3) @(posedge clk);
@@ -277,17 +281,23 @@ module pixel_hop_tb;
     end
     rst_n = 1'b1;
 
-    // Upstream and local take turns while all four sources request
+    // Upstream first and the local queues in rotation, with every local
+    // queue requesting and upstream in gaps
     for (int i = 0; i < 3000; i++) begin
       upstream_stream.push_back(upstream_item(i));
     end
-    local_enable = 1'b1;
+    upstream_percent = 50;
+    local_enable     = 1'b1;
     repeat (20) @(posedge clk);
     check_rotation = 1'b1;
+    local_before   = received[BEAT] + received[RUN] + received[END];
+    upstream_before = received[UPSTREAM];
     repeat (400) @(posedge clk);
     check_rotation = 1'b0;
-    $display("rotation breaks with all sources requesting: %0d", rotation_breaks);
-    if (rotation_breaks != 0) begin
+    $display("rotation breaks with all local queues requesting: %0d, items upstream %0d, local %0d", rotation_breaks,
+             received[UPSTREAM] - upstream_before, received[BEAT] + received[RUN] + received[END] - local_before);
+    if (rotation_breaks != 0 || received[UPSTREAM] == upstream_before
+        || received[BEAT] + received[RUN] + received[END] == local_before) begin
       errors++;
     end
 
