@@ -92,10 +92,17 @@ module orkney_refill (
   // cycle where that copy is high (two-cycle round trip).
   assign launch = ready_seen_q & source_valid;
 
+  // The pops reach the fetch credits and the frame counters, so they are
+  // formed from one-hot copies of the phase rather than from the phase and
+  // count registers, which fan out across the whole sequencer.
+  logic posts_q;
+  logic descriptors_q;
+  logic first_descriptor_q;
+
   assign config_index   = count_q[3:0];
-  assign post_pop       = launch && phase_q == PHASE_POSTS;
-  assign descriptor_pop = launch && phase_q == PHASE_DESCRIPTORS;
-  assign march_start    = descriptor_pop && count_q == 12'd0;
+  assign post_pop       = ready_seen_q & staging_valid & posts_q;
+  assign descriptor_pop = ready_seen_q & descriptor_valid & descriptors_q;
+  assign march_start    = descriptor_pop & first_descriptor_q;
 
   // ==========================================================================
   // Sequence
@@ -110,6 +117,9 @@ module orkney_refill (
     if (!rst_n) begin
       phase_q            <= PHASE_IDLE;
       count_q            <= '0;
+      posts_q            <= 1'b0;
+      descriptors_q      <= 1'b0;
+      first_descriptor_q <= 1'b0;
       ready_seen_q       <= 1'b0;
       token_ready_seen_q <= 1'b0;
       rf_valid_q         <= 1'b0;
@@ -126,8 +136,10 @@ module orkney_refill (
       end
 
       if (frame_start) begin
-        phase_q <= PHASE_CONFIG;
-        count_q <= '0;
+        phase_q       <= PHASE_CONFIG;
+        count_q       <= '0;
+        posts_q       <= 1'b0;
+        descriptors_q <= 1'b0;
       end else if (launch) begin
         count_q <= count_q + 12'd1;
         case (phase_q)
@@ -135,17 +147,23 @@ module orkney_refill (
             if (count_q == LAST_CONFIG) begin
               phase_q <= PHASE_POSTS;
               count_q <= '0;
+              posts_q <= 1'b1;
             end
           end
           PHASE_POSTS: begin
             if (count_q == LAST_POST) begin
-              phase_q <= PHASE_DESCRIPTORS;
-              count_q <= '0;
+              phase_q            <= PHASE_DESCRIPTORS;
+              count_q            <= '0;
+              posts_q            <= 1'b0;
+              descriptors_q      <= 1'b1;
+              first_descriptor_q <= 1'b1;
             end
           end
           PHASE_DESCRIPTORS: begin
+            first_descriptor_q <= 1'b0;
             if (count_q == LAST_DESCRIPTOR) begin
-              phase_q <= PHASE_MARK;
+              phase_q       <= PHASE_MARK;
+              descriptors_q <= 1'b0;
             end
           end
           default: begin
