@@ -21,9 +21,10 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          ORKNEY_SDC=$(BUILD)/$(1)/flow.sdc $(2)
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
-.PHONY: all cases bench synth floorplan place abstract early check-floorplan ci signoff clean \
-        synth-march floorplan-march place-march abstract-march \
-        synth-orkney floorplan-orkney place-orkney early-march early-orkney
+.PHONY: all cases bench synth floorplan place cts route finish early check-floorplan ci signoff clean \
+        synth-march floorplan-march place-march cts-march route-march finish-march views-march \
+        synth-orkney floorplan-orkney place-orkney cts-orkney route-orkney finish-orkney \
+        early-march early-orkney
 
 all: place
 
@@ -38,8 +39,8 @@ cases:
 #  Testbench at both levels
 # ============================================================================
 bench:
-	$(SIGNOFF) run signoff/march.toml  --only lock,design,bench --out $(BUILD)/signoff_ci/march
-	$(SIGNOFF) run signoff/orkney.toml --only lock,design,bench --out $(BUILD)/signoff_ci/orkney
+	$(SIGNOFF) run signoff/march.toml  --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/march
+	$(SIGNOFF) run signoff/orkney.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/orkney
 
 # ============================================================================
 #  Flow constraints
@@ -55,13 +56,14 @@ $(BUILD)/%/flow.sdc: constraints/%/flow.sdc constraints/%/interface.sdc
 #  march partition
 # ============================================================================
 FLOW_COMMON    := flow/settings.mk flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl \
-                  flow/place_repair.tcl flow/post_cts.tcl
+                  flow/place_repair.tcl flow/post_cts.tcl flow/synth.tcl flow/scan_swap.tcl \
+                  flow/scan_stitch.tcl
 MARCH_SETTINGS := $(FLOW_COMMON) $(addprefix flow/march/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl) \
                   $(BUILD)/march/flow.sdc
 
 synth-march: $(BUILD)/march/flow.sdc
 	$(STAGE) $(STAMPS)/march.synth $(RTL_DIR)/common $(RTL_DIR)/march flow/settings.mk \
-	  flow/march/config.mk $(BUILD)/march/flow.sdc -- \
+	  flow/synth.tcl flow/march/config.mk $(BUILD)/march/flow.sdc -- \
 	  bash -c 'rm -f $(call results,march)/clock_period.txt && \
 	           $(call orfs,march,do-yosys-canonicalize do-yosys do-1_synth)'
 
@@ -73,24 +75,49 @@ place-march: floorplan-march
 	$(STAGE) $(STAMPS)/march.place $(STAMPS)/march.floorplan $(MARCH_SETTINGS) -- \
 	  $(call orfs,march,do-place)
 
-# Each corner's view is written in a session of its own, because with
-# several corners loaded every view gets the slow clock-to-output.
-abstract-march: place-march
-	$(STAGE) $(STAMPS)/march.abstract $(STAMPS)/march.place flow/march/abstract.tcl -- \
+cts-march: place-march
+	$(STAGE) $(STAMPS)/march.cts $(STAMPS)/march.place $(MARCH_SETTINGS) -- \
+	  $(call orfs,march,do-cts)
+
+route-march: cts-march
+	$(STAGE) $(STAMPS)/march.route $(STAMPS)/march.cts $(MARCH_SETTINGS) -- \
+	  $(call orfs,march,do-route)
+
+finish-march: route-march
+	$(STAGE) $(STAMPS)/march.finish $(STAMPS)/march.route $(MARCH_SETTINGS) -- \
+	  $(call orfs,march,do-finish do-gds)
+
+# The top reads the partition's views from its placed database while the
+# partition is being built (CI), and from its finished layout for sign-off
+# (MARCH_VIEWS_STAGE = 6_final). Each corner's view is written in a session
+# of its own, because with several corners loaded every view gets the slow
+# clock-to-output.
+MARCH_VIEWS_STAGE ?= 3_place
+ifeq ($(MARCH_VIEWS_STAGE),6_final)
+MARCH_VIEWS_FROM  := finish-march
+MARCH_VIEWS_STAMP := $(STAMPS)/march.finish
+else
+MARCH_VIEWS_FROM  := place-march
+MARCH_VIEWS_STAMP := $(STAMPS)/march.place
+endif
+MARCH_VIEW_FILES  := $(addprefix $(call results,march)/,march.lef march_slow.lib march_typ.lib march_fast.lib)
+
+views-march: $(MARCH_VIEWS_FROM)
+	$(STAGE) $(STAMPS)/march.views $(MARCH_VIEWS_STAMP) flow/march/abstract.tcl -- \
 	  bash -c 'for corner in slow typ fast; do \
-	             RESULTS=$(call results,march) CORNER=$$corner \
-	             $(OPENROAD) flow/march/abstract.tcl -log $(BUILD)/march/abstract_$$corner.log || exit 1; \
+	             RESULTS=$(call results,march) CORNER=$$corner STAGE=$(MARCH_VIEWS_STAGE) \
+	             $(OPENROAD) flow/march/abstract.tcl -log $(BUILD)/march/views_$$corner.log || exit 1; \
 	           done'
 
 # ============================================================================
 #  orkney top
 # ============================================================================
-ORKNEY_SETTINGS := $(FLOW_COMMON) $(addprefix flow/orkney/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl) \
-                   $(BUILD)/orkney/flow.sdc
+ORKNEY_SETTINGS := $(FLOW_COMMON) $(addprefix flow/orkney/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl \
+                   place_seed.tcl clock_tree.tcl antennas.tcl) $(BUILD)/orkney/flow.sdc
 
-synth-orkney: $(BUILD)/orkney/flow.sdc abstract-march
-	$(STAGE) $(STAMPS)/orkney.synth $(STAMPS)/march.abstract $(RTL_DIR)/common $(RTL_DIR)/orkney \
-	  flow/settings.mk flow/orkney/config.mk $(BUILD)/orkney/flow.sdc -- \
+synth-orkney: $(BUILD)/orkney/flow.sdc views-march
+	$(STAGE) $(STAMPS)/orkney.synth $(MARCH_VIEW_FILES) $(RTL_DIR)/common $(RTL_DIR)/orkney \
+	  flow/settings.mk flow/synth.tcl flow/orkney/config.mk $(BUILD)/orkney/flow.sdc -- \
 	  bash -c 'rm -f $(call results,orkney)/clock_period.txt && \
 	           $(call orfs,orkney,do-yosys-canonicalize do-yosys do-1_synth)'
 
@@ -102,13 +129,27 @@ place-orkney: floorplan-orkney
 	$(STAGE) $(STAMPS)/orkney.place $(STAMPS)/orkney.floorplan $(ORKNEY_SETTINGS) -- \
 	  $(call orfs,orkney,do-place)
 
+cts-orkney: place-orkney
+	$(STAGE) $(STAMPS)/orkney.cts $(STAMPS)/orkney.place $(ORKNEY_SETTINGS) -- \
+	  $(call orfs,orkney,do-cts)
+
+route-orkney: cts-orkney
+	$(STAGE) $(STAMPS)/orkney.route $(STAMPS)/orkney.cts $(ORKNEY_SETTINGS) -- \
+	  $(call orfs,orkney,do-route)
+
+finish-orkney: route-orkney
+	$(STAGE) $(STAMPS)/orkney.finish $(STAMPS)/orkney.route $(ORKNEY_SETTINGS) -- \
+	  $(call orfs,orkney,do-finish do-gds)
+
 # ============================================================================
 #  Stages of both levels
 # ============================================================================
 synth:     synth-march synth-orkney
 floorplan: floorplan-march floorplan-orkney
 place:     place-march place-orkney
-abstract:  abstract-march
+cts:       cts-march cts-orkney
+route:     route-march route-orkney
+finish:    finish-march finish-orkney
 
 # ============================================================================
 #  Checks
@@ -134,26 +175,43 @@ ci:
 	bash scripts/ci.sh
 
 # ============================================================================
-#  Sign-off: both levels to GDS, then the whole sign-off run
+#  Sign-off: both levels to GDS, the sign-off runs and the project's checks
 # ============================================================================
-# The partition's views for the top come from its finished layout here.
-.PHONY: finish-march finish-orkney
-finish-march: place-march
-	$(STAGE) $(STAMPS)/march.finish $(STAMPS)/march.place $(MARCH_SETTINGS) -- \
-	  $(call orfs,march,do-cts do-route do-finish)
-	$(STAGE) $(STAMPS)/march.final_views $(STAMPS)/march.finish flow/march/abstract.tcl -- \
-	  bash -c 'for corner in slow typ fast; do \
-	             RESULTS=$(call results,march) CORNER=$$corner STAGE=6_final \
-	             $(OPENROAD) flow/march/abstract.tcl -log $(BUILD)/march/final_views_$$corner.log || exit 1; \
-	           done'
+STA := sta -no_init -no_splash -exit -threads $(NUM_CORES)
 
-finish-orkney: finish-march place-orkney
-	$(STAGE) $(STAMPS)/orkney.finish $(STAMPS)/orkney.place $(STAMPS)/march.final_views $(ORKNEY_SETTINGS) -- \
-	  $(call orfs,orkney,do-cts do-route do-finish)
+.PHONY: layout checks scan-shift reset-xprop clock-report
+layout:
+	$(MAKE) --no-print-directory finish-march finish-orkney MARCH_VIEWS_STAGE=6_final
 
-signoff: finish-march finish-orkney
-	$(SIGNOFF) run signoff/march.toml
-	$(SIGNOFF) run signoff/orkney.toml
+checks: scan-shift reset-xprop clock-report
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner $(STA) scripts/flat_timing.tcl || status=1; \
+	done; done; \
+	LEVEL=march  $(OPENROAD) scripts/hold_share.tcl || status=1; \
+	LEVEL=orkney $(OPENROAD) scripts/hold_share.tcl || status=1; \
+	$(OPENROAD) scripts/check_utilization.tcl || status=1; \
+	$(OPENROAD) scripts/check_layers.tcl || status=1; \
+	exit $$status
+
+scan-shift:
+	STAGE=6_final NUM_CORES=$(NUM_CORES) scripts/scan_shift.sh march
+	STAGE=6_final NUM_CORES=$(NUM_CORES) scripts/scan_shift.sh orkney
+
+reset-xprop:
+	STAGE=6_final scripts/reset_xprop.sh
+
+clock-report:
+	TOP_RESULTS=$(call results,orkney) MARCH_RESULTS=$(call results,march) NUM_CORES=$(NUM_CORES) \
+	  $(OPENROAD) scripts/clock_report.tcl
+
+# Every part runs, so that one miss does not hide the others
+signoff: layout
+	status=0; \
+	$(SIGNOFF) run signoff/march.toml  || status=1; \
+	$(SIGNOFF) run signoff/orkney.toml || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 clean:
-	rm -rf $(BUILD)/march $(BUILD)/orkney $(STAMPS) $(BUILD)/signoff_ci
+	rm -rf $(BUILD)/march $(BUILD)/orkney $(STAMPS) $(BUILD)/signoff_ci $(BUILD)/checks

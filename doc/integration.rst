@@ -148,3 +148,124 @@ The partition's grid has Metal1 rails and TopMetal1 straps, which are its
 supply pins, with Metal5 straps across each bank's Metal4 supply pins. The
 top's own regions have Metal1 rails, TopMetal1 and TopMetal2. Over the
 partitions only TopMetal2 runs, joined to their TopMetal1 pins.
+
+4 Clock tree
+============
+
+4.1 Trunk
+---------
+
+The top's clock tree is built by the clock tree script on every run of the
+flow, just before the tree builder, from the placed floorplan. The script
+finds the ``clk`` port, the four ``march`` instances in order from west to
+east, their ``clk`` pins and the south band below them by query, and places
+the trunk in the band. Every trunk buffer is an ``sg13g2_buf_16``, and every
+segment between two buffers of a level has the same length, at most 500 um.
+The levels are listed in the next table, with the lengths of the current
+floorplan.
+
+==========  =======================================================  =========  ============
+Level       Path                                                     Buffers    Length
+==========  =======================================================  =========  ============
+Root        beside the ``clk`` pin at the middle of the south edge    1
+Stem        root to the centre, below the ``u_march1`` to            1          about 200 um
+            ``u_march2`` channel
+Level 1     centre to the ``u_march0``/``u_march1`` and              4 a side   1,850.88 um
+            ``u_march2``/``u_march3`` channels
+Level 2     each level-1 end to the two partition ``clk`` pins       2 a tap    925.44 um
+==========  =======================================================  =========  ============
+
+The level-1 ends lie midway between the two pins that they serve and the
+centre midway between the level-1 ends, so each level's branches are equal
+even though the partitions stand off the die's centre line. Level 1 and
+level 2 run in different rows of the band, because the inner level-2
+branches retrace level 1. A tap drives its partition's ``clk`` pin alone.
+
+4.2 Branches
+------------
+
+The top's own sinks hang on branches below the trunk, which the tree
+builder completes with clusters of at most 8 sinks and buffers at most
+200 um apart. Each branch starts with a buffer beside its start point, runs
+along the band, rises to the middle of its registers, and ends in a head
+whose net the tree builder takes as its root. A tap with a branch on it
+therefore carries only one buffer input more than the others. The branches
+are listed in the next table.
+
+=====================  ===========================  ===============================================
+Branch                 Starts at                    Sinks
+=====================  ===========================  ===============================================
+``clock_chain_west``   tap of ``u_march0``          registers that drive or read ``u_march0``'s
+                                                    ``rf_in_*`` and ``px_in_*`` pins
+``clock_chain_east``   tap of ``u_march3``          registers that read or drive ``u_march3``'s
+                                                    ``px_out_*`` and ``rf_out_*`` pins
+``clock_top_west``     root                         the west region's other registers
+``clock_top_east``     root                         the east region's other registers
+``clock_top_far``      root                         registers placed outside both regions
+``clock_gated``        the ``clk_lite`` clock gate  the register block
+=====================  ===========================  ===============================================
+
+The chain registers are found from the end partitions' chain pins, through
+repeaters and at most one gate of other logic. The clock gate hangs on the
+nearest buffer of its side's branch through a buffer beside it, and its
+output drives one buffer, which feeds the ``clk_lite_out`` port buffer and
+the head of the gated registers. The tree builder takes a net with a port
+buffer on it as already built, so the gated registers need that head of
+their own. The staging SRAMs' clock pins join the nearest leaf net of the
+built tree, because the tree builder would otherwise give them a short tree
+of their own and clock them well ahead of the registers. The far branch
+exists only when placement leaves registers in the band, the channels or
+the north margin, and the script then warns.
+
+4.3 Balance
+-----------
+
+The tree builder balances each net on its own, and a macro's insertion
+delay only against registers on the same net, so the script runs it on the
+branch heads itself and then balances the branches against the partitions.
+Delay stages (``sg13g2_buf_2``) are added ahead of the stem and ahead of
+each head until each group's mean register arrival meets the latest
+group's, at the slow corner with placement parasitics. A partition register
+counts as its tap's arrival plus the mean of the minimum and maximum clock
+tree path of the partition's slow timing view, so the balance follows the
+partition views that the flow reads. Stages ahead of the stem move the four
+taps together. The flow's own call of the tree builder then only reports,
+because a second call in one session stops in buffer characterization
+(CTS-0065).
+
+4.4 Routing layers
+------------------
+
+The trunk nets drive only buffers, so the global router takes them as
+non-leaf clock nets. The script gives clock nets the layers from Metal2 to
+TopMetal2, which lets the trunk use TopMetal2 in the band between the
+grid's straps, which leave 36 um of TopMetal2 free between the two ground
+straps in the band. Leaf nets keep the signal layers up to Metal5. No
+global route of the top has yet completed with this tree, so the trunk's
+layers are not yet confirmed.
+
+4.5 Tap report
+--------------
+
+The tap report times the routed top and the routed partition with their
+extracted parasitics, at the slow and the fast corner, in one session for
+each level and corner. A partition register's arrival is its tap's arrival
+in the top plus its arrival inside the partition from its ``clk`` pin, with
+the tap's slew at that pin. The items and limits are listed in the next
+table, all from the Orkney-SVR specification.
+
+=================  ======  ==================================================================
+Item               Limit   Measured as
+=================  ======  ==================================================================
+Tap spread         100 ps  latest less earliest arrival at the four ``clk`` pins
+Insertion delay    5.1 ns  latest arrival at any flop of either level, from the port
+Skew               0.7 ns  latest less earliest arrival over every flop of both levels
+=================  ======  ==================================================================
+
+Every arrival is a rising edge as timed for setup, so the derates scale
+all of them alike. Skew is taken over all flops rather than between related
+pairs, which is the stricter reading. The report ends in ``PASS`` or
+``FAIL``. A missing database, parasitics file, constraint file or timing
+view, a session that fails and a figure that cannot be read all give
+``FAIL``. Timed with placement parasitics instead, for a trial, the report
+always ends in ``FAIL``.

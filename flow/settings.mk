@@ -36,6 +36,10 @@ export SYNTH_HDL_FRONTEND  = slang
 export ABC_AREA            = 1
 export REMOVE_ABC_BUFFERS  = 1
 
+# Register groups of 8 flops and more on one enable get a clock gate
+export SYNTH_SCRIPT        = $(FLOW_DIR)/synth.tcl
+export CLOCK_GATE_MIN_FLOPS = 8
+
 # ------------------------------------------------------------ floorplan ----
 export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
@@ -56,8 +60,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(FLOW_DIR)/post_cts.tcl
 
 # --------------------------------------------------------------- repair ----
+# Sign-off extracts its own parasitics, per corner, and read up to 35 ps of
+# hold and 5% of slew and load worse than the flow on a first routed
+# partition, so repair keeps that much in hand.
 export SETUP_SLACK_MARGIN  = 0.05
-export HOLD_SLACK_MARGIN   = 0.08
+export HOLD_SLACK_MARGIN   = 0.15
+export SLEW_MARGIN         = 20
+export CAP_MARGIN          = 20
 
 # -------------------------------------------------------------- top plan ----
 # Regions of the top around the four partitions, in um. The partition's
@@ -69,3 +78,8 @@ export TOP_SOUTH_BAND      = 60
 export TOP_NORTH_MARGIN    = 20
 export TOP_MARGIN          = 10
 export TOP_ASPECT          = 5.0
+
+# ------------------------------------------------------------- finishing ----
+# The kit's decap cells break rule M1.b beside some cells, so the rows are
+# filled with plain fill cells alone
+export FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2

@@ -14,3 +14,11 @@ orkney_05,orkney,3_place,-14.189,-2749.017,0.030,2330.28,,12410484,
 orkney_06,orkney,3_place,-9.184,-243.407,-0.215,,,,orkney_06_record_queue.rst
 orkney_07,orkney,3_place,-9.123,-300.543,-0.136,,,,orkney_07_spread_queue.rst
 orkney_08,orkney,3_3_place_gp,,,,,,,orkney_07_spread_queue.rst
+orkney_09,orkney,3_place,-1.791,,,,,,orkney_09_seeded_place.rst
+orkney_11,orkney,3_place,-1.603,,,,,,orkney_09_seeded_place.rst
+orkney_12,orkney,3_place,-3.177,-152.674,,,,,orkney_09_seeded_place.rst
+orkney_13,orkney,3_place,-3.898,-394.518,,,,,orkney_09_seeded_place.rst
+orkney_14,orkney,3_place,-2.915,-169.244,-0.112,,,,orkney_09_seeded_place.rst
+orkney_15,orkney,3_place,-5.557,-145.505,-0.131,,,,orkney_09_seeded_place.rst
+orkney_16,orkney,3_place,-1.321,-10.907,-0.149,,,,orkney_09_seeded_place.rst
+orkney_17,orkney,3_place,-0.828,-9.081,-0.202,,,,orkney_09_seeded_place.rst

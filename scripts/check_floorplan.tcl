@@ -356,18 +356,185 @@ if {$level eq "orkney"} {
 }
 
 # ---------------------------------------------------------- scan chains ----
-set scan_cells 0
+# Each chain is traced from its scan_in port through buffers, scan inputs and
+# lockup latches to its scan_out port. Both levels stitch four chains of
+# their own flops, and no flop is left off a chain.
+set chain_count 4
+set scan_cells {}
+set plain_flops {}
+set gates {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    incr scan_cells
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    lappend scan_cells [$inst getName]
+  } elseif {[string match sg13g2_df* $master]} {
+    lappend plain_flops [$inst getName]
+  } elseif {$master eq "sg13g2_slgcp_1"} {
+    lappend gates [$inst getName]
   }
 }
-if {$scan_cells} {
-  verdict "scan chains" 0 "$scan_cells scan cells present, but the chain trace is not written yet"
-} else {
-  incr unjudged
-  puts "NOT JUDGED  scan chains: none inserted yet"
+
+# The scan elements and ports that a net reaches through buffers
+proc scan_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend sinks port:[$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+        lappend sinks [$inst getName]
+      } elseif {$master eq "sg13g2_dllrq_1" && $pin eq "D"} {
+        lappend sinks [$inst getName]
+      }
+    }
+  }
+  return $sinks
 }
+
+# sync_2ff names its stages first_q and q
+set second_stages {}
+foreach name $scan_cells {
+  if {[regexp {^(.*)\.q\$} $name -> prefix]} {
+    dict set second_stages $prefix 1
+  }
+}
+set first_stages {}
+foreach name $scan_cells {
+  if {[regexp {^(.*)\.first_q\$} $name -> prefix] && [dict exists $second_stages $prefix]} {
+    lappend first_stages $name
+  }
+}
+
+set on_chain {}
+set twice {}
+set broken {}
+set lockups 0
+for {set k 0} {$k < $chain_count} {incr k} {
+  set term [$block findBTerm "scan_in\[$k\]"]
+  if {$term eq "NULL"} {
+    lappend broken "scan_in\[$k\] missing"
+    continue
+  }
+  set sinks [scan_sinks [$term getNet]]
+  set length 0
+  set last ""
+  set ending ""
+  while {1} {
+    if {[llength $sinks] != 1} {
+      lappend broken "chain $k: [llength $sinks] scan sinks after [expr {$last eq "" ? "scan_in\[$k\]" : $last}]"
+      break
+    }
+    set sink [lindex $sinks 0]
+    if {[string match port:* $sink]} {
+      set ending [string range $sink 5 end]
+      break
+    }
+    if {[dict exists $on_chain $sink]} {
+      lappend twice $sink
+      break
+    }
+    dict set on_chain $sink $k
+    set inst [$block findInst $sink]
+    if {[[$inst getMaster] getName] eq "sg13g2_dllrq_1"} {
+      incr lockups
+    } else {
+      incr length
+      set last $sink
+    }
+    set sinks {}
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend sinks {*}[scan_sinks [$output getNet]]
+      }
+    }
+  }
+  if {$ending ne ""} {
+    verdict "chain $k from scan_in\[$k\] to $ending, $length flops" \
+      [expr {$ending eq "scan_out\[$k\]" && $length > 0}]
+  } else {
+    verdict "chain $k from scan_in\[$k\] to scan_out\[$k\]" 0 [lindex $broken end]
+  }
+  if {$last in $first_stages} {
+    verdict "chain $k ends on a flop other than a synchronizer's first stage" 0 $last
+  }
+}
+
+set missing {}
+foreach name $scan_cells {
+  if {![dict exists $on_chain $name]} {
+    lappend missing $name
+  }
+}
+verdict "every flop on exactly one chain ([llength $scan_cells] scan, [llength $plain_flops] plain)" \
+  [expr {[llength $scan_cells] && ![llength [concat $missing $twice $plain_flops]]}] \
+  [expr {[llength [concat $missing $twice $plain_flops]] ? "[llength $missing] off a chain,\
+ [llength $twice] reached twice, [llength $plain_flops] without scan,\
+ first [lrange [concat $missing $twice $plain_flops] 0 2]" : ""}]
+set found [llength $first_stages]
+verdict "no chain ends on a synchronizer's first stage ($found found)" [expr {$found > 0}] \
+  [expr {$found ? "" : "no synchronizer found by name"}]
+puts "INFO  lockup latches on the chains: $lockups"
+
+# Every scan input selector and gate test enable follows scan_en
+set enabled {}
+set term [$block findBTerm scan_en]
+if {$term ne "NULL"} {
+  set nets [list [$term getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+        dict set enabled [$inst getName] 1
+      }
+    }
+  }
+}
+set loose {}
+foreach name [concat $scan_cells $gates] {
+  if {![dict exists $enabled $name]} {
+    lappend loose $name
+  }
+}
+verdict "scan_en reaches every scan flop and clock gate ([llength $gates] gates)" \
+  [expr {$term ne "NULL" && ![llength $loose]}] \
+  [expr {[llength $loose] ? "[llength $loose] not reached, first [lrange $loose 0 2]" : ""}]
 
 puts "$passed passed, $failed failed, $unjudged not judged"
 if {$failed} {

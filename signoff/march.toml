@@ -39,17 +39,7 @@ lib  = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched in the layout flow; the RTL ties scan_out low"
-
-[[allow]]
-what   = "constant_output"
-names  = ["scan_out"]
-reason = "scan_out is tied low until the chains are stitched in the layout flow"
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in", "scan_en"]
-reason = "scan_in and scan_en drive the chains, which are stitched in the layout flow"
+reason = "scan flops are swapped in at floorplan and the chains stitched after the first placement; the RTL ties scan_out low"
 
 # ------------------------------------------------------------- crossings ----
 [[crossing]]

@@ -47,7 +47,12 @@ lib  = { slow    = "build/march/results/ihp-sg13g2/march/base/march_slow.lib", t
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched in the layout flow; the RTL ties the top's own scan outputs low"
+reason = "scan flops are swapped in at floorplan and the top's own chains stitched after the first placement; the RTL ties scan_out[3:0] low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch of a scan chain where it passes from clk flops to clk_lite flops"
 
 # ------------------------------------------------------ constant outputs ----
 [[allow]]
@@ -59,16 +64,6 @@ reason = "bursts start on a 16-byte beat, so the low address bits are always 0"
 what   = "constant_output"
 names  = ["m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
 reason = "a burst is at most eight beats, so ARLEN never exceeds 7"
-
-[[allow]]
-what   = "constant_output"
-names  = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
-reason = "the top's own chains are stitched in the layout flow; until then these outputs are tied low"
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
-reason = "the top's own chains are stitched in the layout flow"
 
 # ------------------------------------------------------------- crossings ----
 [[crossing]]

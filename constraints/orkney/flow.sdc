@@ -20,3 +20,10 @@ create_generated_clock -name clk_lite_out -master_clock clk_lite -divide_by 1 \
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# ------------------------------------------------------------ scan ports ----
+# The scan ports carry data only in shift mode, whose 40 ns period leaves
+# the 4 mm from the scan pins to the chains' ends ample setup time. Their
+# hold is still repaired here.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to   [get_ports scan_out*]

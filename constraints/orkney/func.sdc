@@ -27,3 +27,13 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 # Test mode off: the divider runs and resets come through the synchronizers
 set_case_analysis 0 [get_ports test_mode]
+
+# ------------------------------------------------------------ scan ports ----
+# Scan data moves only in shift mode. With scan_en held low above, each
+# scan input reaches only the scan data pin of a chain's first flop, which
+# the scan multiplexer does not select, and each scan output carries a
+# chain's last flop, which the tester reads only while shifting. The chains
+# start and end in the west and east regions, up to 4.3 mm from the scan
+# pins at the south centre, and are timed in shift mode at 40 ns.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to   [get_ports scan_out*]

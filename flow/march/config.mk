@@ -14,7 +14,8 @@ export SDC_FILE            = $(ORKNEY_SDC)
 # The outline follows from the synthesized area; see floorplan.tcl
 export UTILIZATION         = 0.52
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/march/floorplan.tcl
-export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/march/pins.tcl
+export PIN_PLACEMENT_TCL   = $(FLOW_DIR)/march/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/march/macros.tcl
 export MACRO_PLACE_HALO    = 10 10
 export PDN_TCL             = $(FLOW_DIR)/march/pdn.tcl
@@ -22,3 +23,4 @@ export MAX_ROUTING_LAYER   = Metal5
 
 # ------------------------------------------------------------ placement ----
 export PLACE_DENSITY       = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -24,7 +24,8 @@ export ADDITIONAL_TYP_LIBS  = $(MARCH_VIEWS)/march_typ.lib
 
 # ------------------------------------------------------------ floorplan ----
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/orkney/floorplan.tcl
-export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/orkney/pins.tcl
+export PIN_PLACEMENT_TCL   = $(FLOW_DIR)/orkney/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/orkney/macros.tcl
 export MACRO_PLACE_HALO    = 10 10
 export PDN_TCL             = $(FLOW_DIR)/orkney/pdn.tcl
@@ -33,7 +34,25 @@ export MAX_ROUTING_LAYER   = Metal5
 # ------------------------------------------------------------ placement ----
 export PLACE_DENSITY       = 0.60
 
+# Global placement and scan stitching are done in place_seed.tcl, so the
+# flow's own call runs in incremental mode and places only the port buffers
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/orkney/place_seed.tcl
+export GLOBAL_PLACEMENT_ARGS = -incremental
+
 # Global placement's own repair can leave a repeater of a long net in a
 # channel, whose nearest legal site is then in the north margin or the
 # south band, up to the partition's height away.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 1700}
+
+# ----------------------------------------------------------- clock tree ----
+# The clock tree script places the H-tree to the partition taps and the
+# branches to the top's own registers, then runs the tree builder below
+# the branch heads named here. CTS_ARGS replaces the cluster size and
+# buffer distance of the shared settings, so they are given again here.
+export PRE_CTS_TCL         = $(FLOW_DIR)/orkney/clock_tree.tcl
+export CTS_ARGS            = -clk_nets {clock_chain_west clock_chain_east clock_top_west clock_top_east clock_top_far clock_gated} \
+                             -sink_clustering_enable -sink_clustering_size 8 \
+                             -distance_between_buffers 200
+
+# -------------------------------------------------------------- routing ----
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/orkney/antennas.tcl

@@ -3,9 +3,11 @@
 # ============================================================================
 
 # The partitions stand west to east in name order, all R0, above the south
-# band and one channel apart. The two staging SRAMs stand at the west edge
-# with their pin edges facing each other across a 60 um gap, where the
-# FIFO's logic sits.
+# band and one channel apart. The two staging SRAMs stand upright in the
+# south-west corner, under the AXI4 read pins, with their pin edges facing
+# each other across a 60 um gap, where the FIFO's logic sits. Lying flat
+# across the west region they blocked every vertical route on Metal2 and
+# Metal4 but a 164 um column, and global routing overflowed across u_march0.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set core   [$block getCoreArea]
@@ -48,13 +50,13 @@ foreach name $partitions {
 }
 
 # ---------------------------------------------------------- staging SRAMs ----
+# R90 turns the pin edge to the east and R270 to the west
 set sram        [[$block findInst [lindex $srams 0]] getMaster]
-set sram_height [expr {double([$sram getHeight]) / $dbu}]
-set lower_y     [expr {($core_bottom + $core_top - $sram_gap) / 2 - $sram_height}]
-set lower_y     [expr {$core_bottom + round(($lower_y - $core_bottom) / 3.78) * 3.78}]
-place_macro -macro_name [lindex $srams 0] -location [list $core_left $lower_y] -orientation MX -exact
-place_macro -macro_name [lindex $srams 1] \
-  -location [list $core_left [expr {$lower_y + $sram_height + $sram_gap}]] -orientation R0 -exact
+set sram_width  [expr {double([$sram getHeight]) / $dbu}]
+set sram_y      $core_bottom
+set east_x      [expr {$core_left + round(($sram_width + $sram_gap) / 0.48) * 0.48}]
+place_macro -macro_name [lindex $srams 0] -location [list $core_left $sram_y] -orientation R90 -exact
+place_macro -macro_name [lindex $srams 1] -location [list $east_x $sram_y] -orientation R270 -exact
 foreach name $srams {
   [$block findInst $name] setPlacementStatus FIRM
 }

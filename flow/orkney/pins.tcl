@@ -2,7 +2,7 @@
 # pins.tcl                    Orkney-SVR pins by interface and edge
 # ============================================================================
 
-# AXI4 read on the south edge under the west region, pose and AXI4-Lite on
+# AXI4 read on the south edge in the west region, pose and AXI4-Lite on
 # the north edge at the west end, the compositor stream on the north edge
 # over the east region, and clock, reset and test at the south centre.
 set block      [ord::get_db_block]
@@ -38,7 +38,14 @@ proc place_row {names x y pitch} {
 }
 
 # ------------------------------------------------------------ AXI4 read ----
-place_row [ports_matching $block {m_axi_ar* m_axi_r*}] $start 0.0 2.88
+# Beside the staging SRAMs, which stand in the south-west corner
+set sram_east 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "march"} {
+    set sram_east [expr {max($sram_east, double([[$inst getBBox] xMax]) / $dbu)}]
+  }
+}
+place_row [ports_matching $block {m_axi_ar* m_axi_r*}] [expr {$sram_east + 20.0}] 0.0 1.92
 
 # ----------------------------------------------------- pose, AXI4-Lite ----
 place_row [ports_matching $block {clk_lite_out lite_rst_n irq s_axil_* pose_*}] \

@@ -1,0 +1,59 @@
+# ============================================================================
+# antennas.tcl                Diodes at the partitions' signal pins
+# ============================================================================
+
+# The partition's abstract carries no antenna areas, so the router cannot
+# see a gate behind a partition input or a long wire into a top gate that a
+# partition output drives. A diode is placed beside each partition input
+# pin and beside each top cell input that a partition drives, before global
+# routing, so that the GDS meets the antenna rule whatever the wire length.
+set block   [ord::get_db_block]
+set diode   [[ord::get_db] findMaster sg13g2_antennanp]
+set count   0
+
+proc add_diode {block diode net x y name} {
+  set inst [odb::dbInst_create $block $diode $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ne "march"} {
+    continue
+  }
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+
+    # Partition input: diode at the pin
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      add_diode $block $diode $net [$box xMin] [$box yMin] \
+        "antenna_[$partition getName]_[incr count]"
+      continue
+    }
+
+    # Partition output: diode at every top cell input it drives
+    foreach sink [$net getITerms] {
+      set cell [$sink getInst]
+      if {$cell eq $partition || [[$cell getMaster] isBlock] || ![$sink isInputSignal]} {
+        continue
+      }
+      set location [$cell getLocation]
+      add_diode $block $diode $net [lindex $location 0] [lindex $location 1] \
+        "antenna_[$partition getName]_[incr count]"
+    }
+  }
+}
+puts "antennas: $count diodes at partition pins"
+
+# Diodes join the supplies, then find legal sites beside their pins
+global_connect
+detailed_placement
+check_placement

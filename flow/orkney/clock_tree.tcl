@@ -1,0 +1,613 @@
+# ============================================================================
+# clock_tree.tcl              H-tree from the clock pin to the partitions
+# ============================================================================
+
+# Sourced as PRE_CTS_TCL. The trunk and the side branches are placed here
+# from the placed floorplan, and clock_tree_synthesis then builds only
+# below the branch heads that CTS_ARGS names.
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set buffer [[ord::get_db] findMaster sg13g2_buf_16]
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# ------------------------------------------------------------- landmarks ----
+set port       [$block findBTerm clk]
+set source_net [$port getNet]
+set port_box   [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+set port_x     [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "march"} {
+    lappend partitions [list [[$inst getBBox] xMin] $inst]
+  }
+}
+if {[llength $partitions] != 4} {
+  utl::error FLW 921 "clock_tree.tcl: expected 4 march partitions, found [llength $partitions]"
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] {lindex $entry 1}]
+
+# Tap points lie under each partition's clk pin, at the middle of its
+# south edge
+set tap_x {}
+foreach inst $partitions {
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] ne $source_net} {
+    utl::error FLW 922 "clock_tree.tcl: [$inst getName]/clk is not on the clk net"
+  }
+  set box [$pin getBBox]
+  lappend tap_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+set core        [$block getCoreArea]
+set band_bottom [microns [$core yMin]]
+set band_top    [microns [[[lindex $partitions 0] getBBox] yMin]]
+set ::clock_band_top $band_top
+if {$band_top - $band_bottom < 44.0} {
+  utl::error FLW 923 "clock_tree.tcl: south band is [expr {$band_top - $band_bottom}] um tall"
+}
+
+# ------------------------------------------------------------- positions ----
+# Level-1 ends are midway between the pins of each pair, which puts them
+# under the channels, and the centre is midway between those, under the
+# channel between u_march1 and u_march2. Every branch of a level is then
+# exactly as long as its twin.
+set west_end  [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}]
+set east_end  [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}]
+set centre_x  [expr {($west_end + $east_end) / 2}]
+set level1    [expr {$centre_x - $west_end}]
+set level2    [expr {$west_end - [lindex $tap_x 0]}]
+
+# Repeaters split each branch into equal segments of at most 500 um
+set segment_limit  500.0
+set level1_repeats [expr {int(ceil($level1 / $segment_limit))}]
+set level2_repeats [expr {int(ceil($level2 / $segment_limit))}]
+
+# Level 2 runs in the band's top row, under the partitions' clk pins, and
+# level 1 a few rows lower, since the inner level-2 branches retrace it.
+# The root stands in the bottom row, beside the port.
+proc row_at {block x y} {
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[microns [$box yMin]] <= $y && [microns [$box xMin]] <= $x && $x < [microns [$box xMax]]
+        && ($best eq "" || [$box yMin] > [[$best getBBox] yMin])} {
+      set best $row
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 920 "clock_tree.tcl: no row at ($x, $y)"
+  }
+  return $best
+}
+set level2_y [expr {$band_top - 4.0}]
+set level1_y [expr {$band_top - 16.0}]
+set root_y   [expr {$band_bottom + 0.1}]
+
+# Buffers stand on the site grid, centred on their point. Those in the
+# band are fixed where they stand, and those among the top's logic are
+# legalized with it.
+proc place_buffer {block master name x y} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set row   [row_at $block $x $y]
+  set site  [[$row getSite] getWidth]
+  set box   [$row getBBox]
+  set left  [expr {round($x * $dbu) - [$master getWidth] / 2}]
+  set left  [expr {[$box xMin] + round(double($left - [$box xMin]) / $site) * $site}]
+  set inst  [odb::dbInst_create $block $master $name]
+  $inst setOrient    [$row getOrient]
+  $inst setLocation  $left [$box yMin]
+  $inst setPlacementStatus [expr {$y < $::clock_band_top ? "FIRM" : "PLACED"}]
+  return $inst
+}
+
+proc new_net {block name} {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc drive {inst net} {
+  [$inst findITerm X] connect $net
+}
+
+proc receive {inst net} {
+  [$inst findITerm A] connect $net
+}
+
+# ----------------------------------------------------------- chain flops ----
+# Sinks of clk, before the tree is built
+set sinks [dict create]
+foreach iterm [$source_net getITerms] {
+  dict set sinks [[$iterm getInst] getName] $iterm
+}
+
+# Registers that launch into or capture from a partition are found from
+# its chain pins, through any buffers that placement added and at most one
+# gate of other logic
+proc chain_flops {net direction sinks depth} {
+  set found {}
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set io   [[$iterm getMTerm] getIoType]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {($direction eq "back" && $io ne "OUTPUT") || ($direction eq "forward" && $io ne "INPUT")} {
+      continue
+    }
+    if {[dict exists $sinks [$inst getName]]} {
+      lappend found [$inst getName]
+      continue
+    }
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[[$pin getMTerm] getIoType] eq "INPUT" && [[$pin getMTerm] getSigType] eq "SIGNAL"} {
+        lappend inputs $pin
+      }
+    }
+    set buffer_like [expr {[llength $inputs] == 1}]
+    if {!$buffer_like && $depth == 0} {
+      continue
+    }
+    set next_depth [expr {$buffer_like ? $depth : $depth - 1}]
+    if {$direction eq "back"} {
+      foreach pin $inputs {
+        lappend found {*}[chain_flops [$pin getNet] back $sinks $next_depth]
+      }
+    } else {
+      foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getIoType] eq "OUTPUT"} {
+          lappend found {*}[chain_flops [$pin getNet] forward $sinks $next_depth]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc facing_flops {inst sinks} {
+  set found {}
+  foreach pin [$inst getITerms] {
+    set name [[$pin getMTerm] getName]
+    if {![regexp {^(rf|px)_(in|out)_} $name]} {
+      continue
+    }
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    # A hop to the next partition has no top register on it
+    set top_side 0
+    foreach other [$net getITerms] {
+      if {![[[$other getInst] getMaster] isBlock]} {
+        set top_side 1
+      }
+    }
+    if {!$top_side} {
+      continue
+    }
+    set direction [expr {[[$pin getMTerm] getIoType] eq "INPUT" ? "back" : "forward"}]
+    lappend found {*}[chain_flops $net $direction $sinks 1]
+  }
+  return [lsort -unique $found]
+}
+
+set west_flops [facing_flops [lindex $partitions 0] $sinks]
+set east_flops [facing_flops [lindex $partitions 3] $sinks]
+if {![llength $west_flops] || ![llength $east_flops]} {
+  utl::error FLW 924 "clock_tree.tcl: no chain registers found facing the end partitions"
+}
+
+# ------------------------------------------------------------------ root ----
+# Every sink leaves clk, which then feeds the root buffer alone
+foreach iterm [$source_net getITerms] {
+  $iterm disconnect
+}
+set root     [place_buffer $block $buffer clock_root $port_x $root_y]
+set root_net [new_net $block clock_root]
+receive $root $source_net
+drive   $root $root_net
+
+# ------------------------------------------------------------------ stem ----
+set centre     [place_buffer $block $buffer clock_centre $centre_x $level1_y]
+set centre_net [new_net $block clock_centre]
+receive $centre $root_net
+drive   $centre $centre_net
+
+# -------------------------------------------------------------- branches ----
+# A branch is a chain of equal segments from its start to its end point,
+# with a matched buffer at the end of each segment
+proc branch {block master name from_net x0 y0 x1 y1 repeats} {
+  set net $from_net
+  for {set i 1} {$i <= $repeats} {incr i} {
+    set x    [expr {$x0 + ($x1 - $x0) * $i / $repeats}]
+    set y    [expr {$y0 + ($y1 - $y0) * $i / $repeats}]
+    set inst [place_buffer $block $master ${name}_$i $x $y]
+    receive $inst $net
+    set net  [new_net $block ${name}_$i]
+    drive $inst $net
+  }
+  return $net
+}
+
+set west_net [branch $block $buffer clock_west $centre_net $centre_x $level1_y $west_end $level1_y $level1_repeats]
+set east_net [branch $block $buffer clock_east $centre_net $centre_x $level1_y $east_end $level1_y $level1_repeats]
+
+set tap_nets {}
+foreach index {0 1 2 3} from [list $west_net $west_net $east_net $east_net] \
+        start [list $west_end $west_end $east_end $east_end] {
+  set last [branch $block $buffer clock_tap${index}_branch $from \
+              $start $level2_y [lindex $tap_x $index] $level2_y $level2_repeats]
+  $last rename clock_tap$index
+  lappend tap_nets $last
+}
+
+# ------------------------------------------------------------------ taps ----
+foreach index {0 1 2 3} inst $partitions {
+  [$inst findITerm clk] connect [lindex $tap_nets $index]
+  dict unset sinks [$inst getName]
+}
+
+# ---------------------------------------------------------- side branches ----
+# A side branch starts with a buffer beside its start, so that a tap
+# with a branch on it carries one more buffer input and no more wire. It
+# runs along the band, rises to the middle of its registers and ends in a
+# head, below which the tree builder works. The middle counts only the
+# registers inside the given span, so that a few placed far away do not
+# pull the head out of its region.
+set branches [dict create]
+set macro_pins {}
+proc side_branch {block master name from_net start_x band_y iterms span} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    if {$x >= [lindex $span 0] * $dbu && $x <= [lindex $span 1] * $dbu} {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {!$count} {
+    utl::error FLW 936 "clock_tree.tcl: no registers of $name inside its region"
+  }
+  set middle_x [expr {$sum_x / $count / $dbu}]
+  set middle_y [expr {$sum_y / $count / $dbu}]
+  set along    [expr {int(ceil(abs($middle_x - $start_x) / $::clock_segment_limit))}]
+  set up       [expr {int(ceil(($middle_y - $band_y) / $::clock_segment_limit))}]
+  set first [place_buffer $block $master ${name}_start $start_x $band_y]
+  set net   [new_net $block ${name}_start]
+  receive $first $from_net
+  drive   $first $net
+  set net [branch $block $master ${name}_run  $net $start_x $band_y $middle_x $band_y [expr {$along - 1}]]
+  set net [branch $block $master ${name}_rise $net $middle_x $band_y $middle_x $middle_y [expr {$up - 1}]]
+  set head [place_buffer $block $master $name $middle_x $middle_y]
+  set out  [new_net $block $name]
+  receive $head $net
+  drive   $head $out
+  foreach iterm $iterms {
+    $iterm connect $out
+  }
+  return [expr {[llength $iterms] - $count}]
+}
+set ::clock_segment_limit $segment_limit
+
+# Staging SRAMs join the top's tree after it is built, on a leaf net
+# beside them. On a branch net the tree builder gives macros a tree of
+# their own, which clocks them well ahead of the registers.
+foreach {name iterm} $sinks {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins $iterm
+    dict unset sinks $name
+  }
+}
+
+# Chain registers hang on the level-2 branch of the partition they face
+set west_region [list [microns [$core xMin]] [microns [[[lindex $partitions 0] getBBox] xMin]]]
+set east_region [list [microns [[[lindex $partitions 3] getBBox] xMax]] [microns [$core xMax]]]
+set chain_y     [expr {$band_top - 28.0}]
+foreach name {clock_chain_west clock_chain_east} flops [list $west_flops $east_flops] \
+        tap {0 3} region [list $west_region $east_region] {
+  set iterms [lmap flop $flops {dict get $sinks $flop}]
+  set far [side_branch $block $buffer $name [lindex $tap_nets $tap] \
+             [lindex $tap_x $tap] $chain_y $iterms $region]
+  dict set branches $name $iterms
+  foreach flop $flops {
+    dict unset sinks $flop
+  }
+  utl::info FLW 934 "$name: [llength $iterms] registers, $far outside the region"
+}
+
+# The top's own registers hang on a branch from the root for each side.
+# Registers that placement left outside both regions hang on a branch of
+# their own, since on a side branch they stretch its whole tree.
+set side_sinks [dict create west {} east {} far {}]
+set gates      {}
+dict for {name iterm} $sinks {
+  set inst [$iterm getInst]
+  set x    [microns [lindex [$inst getLocation] 0]]
+  set side [expr {$x < $centre_x ? "west" : "east"}]
+  if {$x > [lindex $west_region 1] && $x < [lindex $east_region 0]} {
+    set side far
+  }
+  set gated_net ""
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {[[$pin getMTerm] getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set gated_net $net
+    }
+  }
+  if {$gated_net eq ""} {
+    dict lappend side_sinks $side $iterm
+  } else {
+    lappend gates [list $side $iterm $gated_net]
+  }
+}
+
+set top_y [expr {$band_top - 40.0}]
+foreach side {west east} region [list $west_region $east_region] {
+  set iterms [dict get $side_sinks $side]
+  set start_x [expr {$port_x + ($side eq "west" ? -8.0 : 8.0)}]
+  side_branch $block $buffer clock_top_$side $root_net $start_x $top_y $iterms $region
+  dict set branches clock_top_$side $iterms
+  utl::info FLW 934 "clock_top_$side: [llength $iterms] registers"
+}
+
+set far_sinks [dict get $side_sinks far]
+if {[llength $far_sinks]} {
+  set far_head [place_buffer $block $buffer clock_top_far [expr {$port_x + 24.0}] $root_y]
+  set far_net  [new_net $block clock_top_far]
+  receive $far_head $root_net
+  drive   $far_head $far_net
+  foreach iterm $far_sinks {
+    $iterm connect $far_net
+  }
+  dict set branches clock_top_far $far_sinks
+  utl::warn FLW 937 "clock_top_far: [llength $far_sinks] registers placed outside the top's regions"
+}
+
+# A clock gate hangs on the trunk buffer of its side nearest to it,
+# through a buffer beside it, so that its registers are not a whole tree
+# later than the rest of the top. Its weak output drives one buffer beside
+# it, which feeds the forwarded clock's port buffer and the head of the
+# gated registers. The tree builder takes a net with a port buffer on it
+# as already buffered, so the registers need that head of their own.
+set drive_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set head_buffer  [[ord::get_db] findMaster sg13g2_buf_4]
+set gate_index   0
+foreach entry $gates {
+  lassign $entry side iterm gated_net
+  set gate [$iterm getInst]
+  lassign [$gate getLocation] x y
+  set nearest  $root
+  set distance ""
+  foreach inst [$block getInsts] {
+    if {![string match clock_top_${side}_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set gap [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$distance eq "" || $gap < $distance} {
+      set nearest  $inst
+      set distance $gap
+    }
+  }
+  set name  [expr {$gate_index ? "clock_gated_$gate_index" : "clock_gated"}]
+  set feed  [place_buffer $block $buffer ${name}_feed [microns $x] [microns $y]]
+  set feed_net [new_net $block ${name}_feed]
+  receive $feed [[$nearest findITerm X] getNet]
+  drive   $feed $feed_net
+  $iterm connect $feed_net
+
+  set drive [place_buffer $block $drive_buffer ${name}_drive [microns $x] [microns $y]]
+  set drive_net [new_net $block ${name}_drive]
+  set head  [place_buffer $block $head_buffer $name [microns $x] [microns $y]]
+  set out   [new_net $block $name]
+  foreach pin [$gated_net getITerms] {
+    set load [$pin getInst]
+    if {$load eq $gate || [[$pin getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[[$load getMaster] isSequential]} {
+      $pin connect $out
+      dict lappend branches $name $pin
+    } else {
+      $pin connect $drive_net
+    }
+  }
+  receive $drive $gated_net
+  drive   $drive $drive_net
+  receive $head  $drive_net
+  drive   $head  $out
+  incr gate_index
+}
+
+# --------------------------------------------------------------- checks ----
+# Every branch head must be named in CTS_ARGS. A listed branch that this
+# floorplan does not need (the far branch) is left out of the call.
+if {![regexp -- {-clk_nets\s+\{([^\}]*)\}} $::env(CTS_ARGS) -> listed]} {
+  utl::error FLW 925 "clock_tree.tcl: CTS_ARGS has no -clk_nets list"
+}
+foreach name [dict keys $branches] {
+  if {$name ni $listed} {
+    utl::error FLW 926 "clock_tree.tcl: CTS_ARGS does not name the branch $name"
+  }
+}
+set present {}
+foreach name $listed {
+  if {[$block findNet $name] ne "NULL"} {
+    lappend present $name
+  }
+}
+set build_args $::env(CTS_ARGS)
+regsub -- {-clk_nets\s+\{[^\}]*\}} $build_args "-clk_nets {$present}" build_args
+
+# --------------------------------------------------------- branch trees ----
+# The tree builder balances each net it builds on its own, never one net
+# against another, and a partition's insertion delay only against
+# registers on the same net. The branches are therefore built here and
+# then balanced by delay ahead of their heads.
+clock_tree_synthesis {*}$build_args
+
+# The flow calls clock_tree_synthesis again after this script, and a
+# second call in one session stops in buffer characterization (CTS-0065).
+# The tree is complete by then, so that call only reports.
+rename ::clock_tree_synthesis ::clock_tree_synthesis_builder
+proc ::clock_tree_synthesis {args} {
+  utl::info FLW 932 "clock tree built by clock_tree.tcl, not rebuilt"
+}
+
+# Each SRAM clock pin joins the nearest leaf net with room under the
+# fanout limit of 8
+foreach pin $macro_pins {
+  lassign [[$pin getInst] getLocation] x y
+  set best ""
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [llength [$net getITerms]] > 8
+        || ![string match clkbuf* [[$driver getInst] getName]]} {
+      continue
+    }
+    set leaf 1
+    foreach load [$net getITerms] {
+      if {$load ne $driver && ![[[$load getInst] getMaster] isSequential]} {
+        set leaf 0
+      }
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$leaf && ($best eq "" || $distance < $best_distance)} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 935 "clock_tree.tcl: no leaf net for [[$pin getInst] getName]"
+  }
+  $pin connect $best
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The partition's insertion delay is the clock tree path of its view
+proc insertion_delay {} {
+  foreach file $::env(LIB_FILES) {
+    set handle [open $file]
+    set text   [read $handle]
+    close $handle
+    if {![regexp {library\s*\(\s*"?march_} $text]} {
+      continue
+    }
+    set pin [string range $text [string first {pin("clk")} $text] end]
+    if {[regexp {min_clock_tree_path.*?cell_rise.*?values\("([0-9.]+)"\).*?max_clock_tree_path.*?cell_rise.*?values\("([0-9.]+)"\)} \
+           $pin -> early late]} {
+      return [expr {($early + $late) / 2}]
+    }
+  }
+  utl::error FLW 930 "clock_tree.tcl: no march view with a clock tree path in LIB_FILES"
+}
+
+proc arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# A partition register arrives at its tap's time plus the insertion delay
+set insertion [insertion_delay]
+if {$insertion < 0.01} {
+  utl::warn FLW 938 "clock_tree.tcl: the march view has no clock latency, so the top is balanced to the taps"
+}
+set tap_pins  [lmap inst $partitions {$inst findITerm clk}]
+proc partition_arrival {tap_pins insertion} {
+  return [expr {[mean_arrival $tap_pins] + $insertion}]
+}
+
+# The latest group sets the target
+set target [partition_arrival $tap_pins $insertion]
+dict for {name iterms} $branches {
+  set target [expr {max($target, [mean_arrival $iterms])}]
+}
+
+# Delay stages go just ahead of a pin, one stage measured first, then
+# the rest at once, then one more as needed
+set delay_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+proc add_stage {block master pin name} {
+  set net   [$pin getNet]
+  set stage [odb::dbInst_create $block $master $name]
+  set out   [new_net $block $name]
+  lassign [[$pin getInst] getLocation] x y
+  $stage setOrient [[$pin getInst] getOrient]
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+  $pin disconnect
+  [$stage findITerm A] connect $net
+  [$stage findITerm X] connect $out
+  $pin connect $out
+}
+
+proc balance {block master pin name measure target} {
+  set start [{*}$measure]
+  set count 0
+  if {$target - $start < 0.05} {
+    return [list $start $count]
+  }
+  add_stage $block $master $pin ${name}_delay_[incr count]
+  estimate_parasitics -placement
+  set step [expr {max([{*}$measure] - $start, 0.02)}]
+  set more [expr {int(floor(($target - $start) / $step - 0.5))}]
+  for {set i 0} {$i < $more} {incr i} {
+    add_stage $block $master $pin ${name}_delay_[incr count]
+  }
+  estimate_parasitics -placement
+  while {$target - [{*}$measure] > $step / 2} {
+    add_stage $block $master $pin ${name}_delay_[incr count]
+    estimate_parasitics -placement
+  }
+  return [list $start $count]
+}
+
+# The stem's delay moves all four taps together
+lassign [balance $block $delay_buffer [$centre findITerm A] clock_stem \
+           [list partition_arrival $tap_pins $insertion] $target] start count
+utl::info FLW 931 [format "%-18s mean arrival %.3f ns, %.3f ns with %d delay stages" \
+  partitions $start [partition_arrival $tap_pins $insertion] $count]
+
+dict for {name iterms} $branches {
+  set head [$block findInst $name]
+  lassign [balance $block $delay_buffer [$head findITerm A] $name \
+             [list mean_arrival $iterms] $target] start count
+  utl::info FLW 931 [format "%-18s mean arrival %.3f ns, %.3f ns with %d delay stages, %d sinks" \
+    $name $start [mean_arrival $iterms] $count [llength $iterms]]
+}
+utl::info FLW 933 [format "Target mean arrival %.3f ns, partition insertion delay %.3f ns" $target $insertion]
+global_connect
+unset_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------- trunk layers ----
+# The trunk's nets drive only buffers, so the global router takes them as
+# non-leaf clock nets and gives them the clock layers up to TopMetal2.
+# Leaf nets keep the signal layers, up to Metal5.
+set bottom_layer [[[[ord::get_db] getTech] findRoutingLayer [$block getMinRoutingLayer]] getName]
+set_routing_layers -clock $bottom_layer-TopMetal2
+
+utl::info FLW 928 [format "H-tree: centre %.2f um, level 1 %.2f um in %d segments, level 2 %.2f um in %d segments" \
+  $centre_x $level1 $level1_repeats $level2 $level2_repeats]
+utl::info FLW 929 [format "Taps at %s um" [join [lmap x $tap_x {format %.2f $x}] ", "]]
