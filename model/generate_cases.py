@@ -226,9 +226,26 @@ def boundary_case():
     return Case("boundary_4k", terrain, pose, registers, check_boundary)
 
 
+def window_corner_case():
+    """Left eye beyond the west edge, right eye at the south-west corner."""
+
+    # The post index wraps to 0 after the last post beat, so a bank write
+    # that outlasts the refill lands on word 0 with that beat's posts. They
+    # are made tall, and every right-eye ray starts on word 0 of all banks.
+    terrain = fractal_terrain(0x5E, 300, 700)
+    terrain[63, 60:] = 60000
+    pose = model.Pose(yaw=degrees(60), pitch=0, px=posts(0.3), py=posts(0.9),
+                      height=16 * 900, id=0x0F6)
+    registers = scene_registers(TERRAIN_BASE=0x00500000, EYE_OFFSET=0xFFFF,
+                                RANGE=model.range_register(0, 0xFFFF),
+                                STEP_LIMIT=192)
+    return Case("window_corner", as_posts(terrain), pose, registers,
+                check_window_corner)
+
+
 def all_cases():
     return ([workload_case()] + terrain_cases() + terrain_a_variants()
-            + [last_longest_case(), boundary_case()])
+            + [last_longest_case(), boundary_case(), window_corner_case()])
 
 
 # ----------------------------------------------------------------- checks ----
@@ -277,6 +294,23 @@ def check_boundary(frame, case):
     crossing = [y for y in range(64)
                 if (base + y * pitch) // 4096 != (base + y * pitch + 127) // 4096]
     assert 4 <= len(crossing) < 64, "few window rows cross a 4 KB boundary"
+
+
+def check_window_corner(frame, case):
+    constants = frame.constants
+    left = frame.descriptors.eye == 0
+    assert (frame.steps[left] == 1).all(), "a left-eye ray takes a second step"
+    assert (frame.horizon[left] == 0).all(), "the left eye sees terrain"
+    for dx, dy in zip(frame.descriptors.dx[left], frame.descriptors.dy[left]):
+        first = model.march_ray(case.terrain, constants, 0, int(dx), int(dy))[0]
+        assert first.exponent == 7, "a left-eye first step is short"
+        assert not (model.outside(first.x + (int(dx) << 7))
+                    or model.outside(first.y + (int(dy) << 7))), \
+            "a left-eye first step stays outside"
+    x = constants.x0[1] + (frame.descriptors.dx[~left] << constants.start_shift)
+    y = constants.y0[1] + (frame.descriptors.dy[~left] << constants.start_shift)
+    assert ((x >> 18) >= 0).all() and ((x >> 18) <= 2).all(), "x leaves word 0"
+    assert ((y >> 18) == 0).all(), "y leaves word 0"
 
 
 # ----------------------------------------------------------------- writing ----

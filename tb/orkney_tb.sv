@@ -818,9 +818,9 @@ module orkney_tb;
     finish_frame_checks(0, 1'b0, 1'b1);
   endtask
 
-  // Window rows across a 4 KB boundary
+  // Window rows across a 4 KB boundary, then eyes at the window's corner
   task automatic test_boundary_4k();
-    watchdog_cycles = 450_000;
+    watchdog_cycles = 900_000;
     u_store.random_timing = 1'b1;
     u_lite.random_ready   = 1'b1;
     power_up();
@@ -831,6 +831,15 @@ module orkney_tb;
     offer_pose(0);
     wait_frames(1);
     finish_frame_checks(0, 1'b0, 1'b1);
+
+    // Corner window: the left eye's rays start outside and end after one
+    // step, and the right eye's first steps read word 0 of every bank
+    load_case(1, "window_corner");
+    program_case(1);
+    expect_frame(1, next_phase());
+    offer_pose(1);
+    wait_frames(2);
+    finish_frame_checks(1, 1'b0, 1'b1);
   endtask
 
   // Register block, then the longest last column with lite_rst_n in mid-frame
