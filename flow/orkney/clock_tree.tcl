@@ -339,10 +339,13 @@ dict for {name iterm} $sinks {
   if {$x > [lindex $west_region 1] && $x < [lindex $east_region 0]} {
     set side far
   }
+  # Clock gates are known by their master: the gates that synthesis adds
+  # drive nets that the database does not mark as clocks
   set gated_net ""
+  set is_gate [string match sg13g2_*lgcp_1 [[$inst getMaster] getName]]
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
-    if {[[$pin getMTerm] getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {[[$pin getMTerm] getIoType] eq "OUTPUT" && $net ne "NULL" && ($is_gate || [$net getSigType] eq "CLOCK")} {
       set gated_net $net
     }
   }
@@ -388,6 +391,34 @@ foreach entry $gates {
   lassign $entry side iterm gated_net
   set gate [$iterm getInst]
   lassign [$gate getLocation] x y
+
+  # A gate that placement left far from its registers (its enable logic
+  # can lie in the other region) moves to them, so that its branch does
+  # not cross the strip after the gate.
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach pin [$gated_net getITerms] {
+    set load [$pin getInst]
+    if {$load ne $gate && [[$load getMaster] isSequential]} {
+      lassign [$load getLocation] load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+      incr loads
+    }
+  }
+  if {$loads} {
+    set centre_loads_x [expr {$sum_x / $loads}]
+    set centre_loads_y [expr {$sum_y / $loads}]
+    if {abs($centre_loads_x - $x) + abs($centre_loads_y - $y) > 400000} {
+      utl::info FLW 940 [format "clock_tree.tcl: gate %s moved %.0f um to its %d registers" [$gate getName] \
+        [expr {(abs($centre_loads_x - $x) + abs($centre_loads_y - $y)) / 1000.0}] $loads]
+      set x $centre_loads_x
+      set y $centre_loads_y
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+    }
+  }
   set nearest  $root
   set distance ""
   foreach inst [$block getInsts] {
@@ -437,8 +468,9 @@ foreach entry $gates {
 if {![regexp -- {-clk_nets\s+\{([^\}]*)\}} $::env(CTS_ARGS) -> listed]} {
   utl::error FLW 925 "clock_tree.tcl: CTS_ARGS has no -clk_nets list"
 }
+# The branches behind clock gates, one for each gate, are added here
 foreach name [dict keys $branches] {
-  if {$name ni $listed} {
+  if {$name ni $listed && ![string match clock_gated_* $name]} {
     utl::error FLW 926 "clock_tree.tcl: CTS_ARGS does not name the branch $name"
   }
 }
@@ -446,6 +478,23 @@ set present {}
 foreach name $listed {
   if {[$block findNet $name] ne "NULL"} {
     lappend present $name
+  }
+}
+foreach name [dict keys $branches] {
+  if {$name ni $present} {
+    lappend present $name
+  }
+}
+
+# Gates behind the register clock's gate get a tree on their own output
+set handled [lmap entry $gates {[[lindex $entry 1] getInst] getName}]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_1 [[$inst getMaster] getName]] || [$inst getName] in $handled} {
+    continue
+  }
+  set gclk [[$inst findITerm GCLK] getNet]
+  if {$gclk ne "NULL" && [$gclk getName] ni $present} {
+    lappend present [$gclk getName]
   }
 }
 set build_args $::env(CTS_ARGS)
@@ -540,10 +589,16 @@ proc partition_arrival {tap_pins insertion} {
   return [expr {[mean_arrival $tap_pins] + $insertion}]
 }
 
-# The latest group sets the target
+# The partitions' registers set the target. A branch that already arrives
+# later is left as it is and reported: balancing the whole top to it would
+# raise the insertion delay of every register.
 set target [partition_arrival $tap_pins $insertion]
 dict for {name iterms} $branches {
-  set target [expr {max($target, [mean_arrival $iterms])}]
+  set late [mean_arrival $iterms]
+  if {$late > $target + 0.05} {
+    utl::warn FLW 939 [format "clock_tree.tcl: branch %s arrives at %.3f ns, after the target of %.3f ns" \
+      $name $late $target]
+  }
 }
 
 # Delay stages go just ahead of a pin, one stage measured first, then
