@@ -378,6 +378,55 @@ if {[llength $far_sinks]} {
   utl::warn FLW 937 "clock_top_far: [llength $far_sinks] registers placed outside the top's regions"
 }
 
+# A gate whose registers lie at both ends of the strip is split: a copy
+# beside the far registers takes them over, on the same enable and test
+# enable, so that no gated clock crosses the strip after its gate.
+set west_edge [lindex $west_region 1]
+set east_edge [lindex $east_region 0]
+set split_gates {}
+foreach entry $gates {
+  lassign $entry side iterm gated_net
+  set gate [$iterm getInst]
+  set groups [dict create west {} east {}]
+  foreach pin [$gated_net getITerms] {
+    set load [$pin getInst]
+    if {$load eq $gate || ![[$load getMaster] isSequential]} {
+      continue
+    }
+    set load_x [microns [lindex [$load getLocation] 0]]
+    if {$load_x < $west_edge} {
+      dict lappend groups west $pin
+    } elseif {$load_x > $east_edge} {
+      dict lappend groups east $pin
+    }
+  }
+  if {![llength [dict get $groups west]] || ![llength [dict get $groups east]]} {
+    continue
+  }
+  set gate_x [microns [lindex [$gate getLocation] 0]]
+  set far    [expr {$gate_x < ($west_edge + $east_edge) / 2 ? "east" : "west"}]
+  set copy   [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$far"]
+  foreach pin_name {GATE SCE CLK} {
+    [$copy findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
+  }
+  set copy_net [new_net $block "[$gate getName]_${far}_gclk"]
+  [$copy findITerm GCLK] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach pin [dict get $groups $far] {
+    $pin connect $copy_net
+    lassign [[$pin getInst] getLocation] load_x load_y
+    incr sum_x $load_x
+    incr sum_y $load_y
+  }
+  set count [llength [dict get $groups $far]]
+  $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $copy setPlacementStatus PLACED
+  lappend split_gates [list $far [$copy findITerm CLK] $copy_net]
+  utl::info FLW 941 "clock_tree.tcl: gate [$gate getName] split, $count registers to its copy in the $far region"
+}
+lappend gates {*}$split_gates
+
 # A clock gate hangs on the trunk buffer of its side nearest to it,
 # through a buffer beside it, so that its registers are not a whole tree
 # later than the rest of the top. Its weak output drives one buffer beside

@@ -291,6 +291,7 @@ module orkney_pixels (
   logic [31:0] steps_q;
   logic        done_q;
   logic        done_held_q;
+  logic        capture_q;
   logic [31:0] step_count_q;
   logic [31:0] march_cycles_q;
 
@@ -308,6 +309,7 @@ module orkney_pixels (
       steps_q        <= '0;
       done_q         <= 1'b0;
       done_held_q    <= 1'b0;
+      capture_q      <= 1'b0;
       step_count_q   <= '0;
       march_cycles_q <= '0;
     end else begin
@@ -334,9 +336,13 @@ module orkney_pixels (
         steps_q <= arrival_q[31:0];
       end
 
-      // Results change at the clk edge where the register domain counts the
-      // frame, so FRAME_COUNT, STEP_COUNT and MARCH_CYCLES move together.
-      if (frame_done && lite_edge) begin
+      // Results change one clk cycle after the edge where the register
+      // domain counts the frame, so the register domain sees FRAME_COUNT,
+      // STEP_COUNT and MARCH_CYCLES move together at its next edge. The
+      // capture is registered because its registers lie at both ends of
+      // the strip, behind one clock gate, and its enable must cross it.
+      capture_q <= frame_done & lite_edge;
+      if (capture_q) begin
         step_count_q   <= steps_q;
         march_cycles_q <= cycles_q;
       end
