@@ -22,7 +22,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
 .PHONY: all cases bench synth floorplan place cts route finish early check-floorplan ci signoff clean \
-        synth-march floorplan-march place-march cts-march route-march finish-march eco-march views-march \
+        synth-march floorplan-march place-march cts-march route-march finish-march views-march \
         synth-orkney floorplan-orkney place-orkney cts-orkney route-orkney finish-orkney \
         early-march early-orkney
 
@@ -87,14 +87,6 @@ finish-march: route-march
 	$(STAGE) $(STAMPS)/march.finish $(STAMPS)/march.route $(MARCH_SETTINGS) -- \
 	  $(call orfs,march,do-finish do-gds)
 
-# The last setup, hold and slew misses of the routed partition are repaired
-# by ECO on its finished database, which the report and GDS steps then
-# write out again as 6_final
-eco-march: finish-march
-	$(STAGE) $(STAMPS)/march.eco $(STAMPS)/march.finish flow/eco.tcl -- \
-	  bash -c 'RESULTS=$(call results,march) $(OPENROAD) flow/eco.tcl -log $(BUILD)/march/eco.log && \
-	           $(call orfs,march,do-6_report do-gds)'
-
 # The top reads the partition's views from its placed database while the
 # partition is being built (CI), and from its finished layout for sign-off
 # (MARCH_VIEWS_STAGE = 6_final). Each corner's view is written in a session
@@ -102,8 +94,8 @@ eco-march: finish-march
 # clock-to-output.
 MARCH_VIEWS_STAGE ?= 3_place
 ifeq ($(MARCH_VIEWS_STAGE),6_final)
-MARCH_VIEWS_FROM  := eco-march
-MARCH_VIEWS_STAMP := $(STAMPS)/march.eco
+MARCH_VIEWS_FROM  := finish-march
+MARCH_VIEWS_STAMP := $(STAMPS)/march.finish
 else
 MARCH_VIEWS_FROM  := place-march
 MARCH_VIEWS_STAMP := $(STAMPS)/march.place
@@ -121,7 +113,7 @@ views-march: $(MARCH_VIEWS_FROM)
 #  orkney top
 # ============================================================================
 ORKNEY_SETTINGS := $(FLOW_COMMON) $(addprefix flow/orkney/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl \
-                   place_seed.tcl clock_tree.tcl antennas.tcl) $(BUILD)/orkney/flow.sdc
+                   place_seed.tcl clock_tree.tcl antennas.tcl fastroute.tcl) $(BUILD)/orkney/flow.sdc
 
 synth-orkney: $(BUILD)/orkney/flow.sdc views-march
 	$(STAGE) $(STAMPS)/orkney.synth $(MARCH_VIEW_FILES) $(RTL_DIR)/common $(RTL_DIR)/orkney \

@@ -203,7 +203,15 @@ Branch                 Starts at                    Sinks
 ``clock_top_east``     root                         the east region's other registers
 ``clock_top_far``      root                         registers placed outside both regions
 ``clock_gated``        the ``clk_lite`` clock gate  the register block
+``clock_gated_``\ n     each other clock gate        the gate's registers
 =====================  ===========================  ===============================================
+
+Synthesis adds a clock gate for each group of 8 or more registers on one
+enable, so the top has about 165 gated branches. A gate whose registers lie
+at both ends of the strip is split: a copy beside the far registers takes
+them over on the same enable. A gate that lies more than 400 um from its
+registers moves to them. Gates behind the ``clk_lite`` gate get a tree on
+their own outputs.
 
 The chain registers are found from the end partitions' chain pins, through
 repeaters and at most one gate of other logic. The clock gate hangs on the
@@ -223,9 +231,11 @@ the north margin, and the script then warns.
 The tree builder balances each net on its own, and a macro's insertion
 delay only against registers on the same net, so the script runs it on the
 branch heads itself and then balances the branches against the partitions.
-Delay stages (``sg13g2_buf_2``) are added ahead of the stem and ahead of
-each head until each group's mean register arrival meets the latest
-group's, at the slow corner with placement parasitics. A partition register
+Delay stages (``sg13g2_buf_2``) are added ahead of each head until each
+group's mean register arrival meets the partitions' register arrival, at
+the slow corner with placement parasitics. A group that already arrives
+later is left as it is and reported, since balancing every branch to it
+would raise the insertion delay of the whole top. A partition register
 counts as its tap's arrival plus the mean of the minimum and maximum clock
 tree path of the partition's slow timing view, so the balance follows the
 partition views that the flow reads. Stages ahead of the stem move the four

@@ -7,15 +7,14 @@ Orkney-SVR runs
 ==================
 
 The table runs.csv lists the flow runs in order, with a record beside it of
-each run that decided something. The last two rows come from the CI steps
-run once from a clean tree, which took 11 minutes on 8 threads. Timing
-figures are read by the project's timing report at the slow corner in
-functional mode, with 5% OCV, 0.25 ns setup and 0.05 ns hold uncertainty and
-placement parasitics, before the clock tree. They rest on estimated
-parasitics, and at the top on the partition's placement-based timing views,
-so they are estimates. Hold is not repaired before the tree. Scan is not
-inserted yet, so the figures leave out the scan flops' own delay, about
-0.18 ns a path at the slow corner on this kit.
+each run that decided something. Placed figures are read by the project's
+timing report at the slow corner in functional mode, with 5% OCV, 0.25 ns
+setup and 0.05 ns hold uncertainty and placement parasitics, before the
+clock tree; they are estimates, and at the top they also rest on the
+partition's timing views. From march run 7 and orkney run 15 on, scan flops
+and clock gates are in the netlists. Routed partition figures (march runs
+7 and 8) come from sign-off runs with extracted parasitics; the whole
+sign-off run of march run 7 is recorded in signoff.csv.
 
 The columns are listed in the next table.
 
@@ -36,3 +35,14 @@ record      the run's record
 The worst paths and pictures of the placed levels are in this folder as
 well (worst_paths_march.txt, worst_paths_orkney.txt, march.png,
 orkney.png).
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 79b1e13, the last commit that changed rtl/,
+on which both levels were built in this record's last runs. The bench's
+coverage and mutants run in CI from then on. An RTL change after it needs a
+reason from a report, a review or a failing test, named in its commit and
+in the run record that it serves. Known reasons for the next change: the
+partition's setup miss on the pixel hop's path across the partition (march
+run 7).

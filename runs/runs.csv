@@ -22,3 +22,8 @@ orkney_14,orkney,3_place,-2.915,-169.244,-0.112,,,,orkney_09_seeded_place.rst
 orkney_15,orkney,3_place,-5.557,-145.505,-0.131,,,,orkney_09_seeded_place.rst
 orkney_16,orkney,3_place,-1.321,-10.907,-0.149,,,,orkney_09_seeded_place.rst
 orkney_17,orkney,3_place,-0.828,-9.081,-0.202,,,,orkney_09_seeded_place.rst
+march_07,march,6_final,-0.368,,,0,0,,march_07_routed.rst
+march_08,march,6_final (ECO),-0.342,,,0,0,,march_07_routed.rst
+orkney_18,orkney,4_cts,,,,,,,orkney_18_clock_route.rst
+orkney_22,orkney,5_1_grt,,,-1.289,18499,,,orkney_18_clock_route.rst
+orkney_23,orkney,5_1_grt,,,-1.289,15951,,,orkney_18_clock_route.rst

@@ -57,3 +57,8 @@ puts "antennas: $count diodes at partition pins"
 global_connect
 detailed_placement
 check_placement
+
+# ------------------------------------------------------ routing capacity ----
+# The floorplan stage stores the global router's capacity; it is set again
+# here so that the top's own reserve holds from this stage on
+source $::env(FASTROUTE_TCL)

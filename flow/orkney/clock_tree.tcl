@@ -406,7 +406,8 @@ foreach entry $gates {
   set gate_x [microns [lindex [$gate getLocation] 0]]
   set far    [expr {$gate_x < ($west_edge + $east_edge) / 2 ? "east" : "west"}]
   set copy   [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$far"]
-  foreach pin_name {GATE SCE CLK} {
+  # Its clock pin is joined below, like every gate's
+  foreach pin_name {GATE SCE} {
     [$copy findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
   }
   set copy_net [new_net $block "[$gate getName]_${far}_gclk"]
@@ -589,9 +590,17 @@ foreach pin $macro_pins {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 935 "clock_tree.tcl: no leaf net for [[$pin getInst] getName]"
+    utl::error FLW 942 "clock_tree.tcl: no leaf net for [[$pin getInst] getName]"
   }
   $pin connect $best
+
+  # The sinks are listed by instance, so a two-port SRAM's other clock pin
+  # is joined here, to the same leaf net
+  foreach other [[$pin getInst] getITerms] {
+    if {[string match *CLK [[$other getMTerm] getName]] && [$other getNet] eq "NULL"} {
+      $other connect $best
+    }
+  }
 }
 
 set_propagated_clock [all_clocks]

@@ -55,4 +55,5 @@ export CTS_ARGS            = -clk_nets {clock_chain_west clock_chain_east clock_
                              -distance_between_buffers 200
 
 # -------------------------------------------------------------- routing ----
+export FASTROUTE_TCL       = $(FLOW_DIR)/orkney/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/orkney/antennas.tcl

@@ -3,11 +3,11 @@
 # ============================================================================
 
 # The partitions stand west to east in name order, all R0, above the south
-# band and one channel apart. The two staging SRAMs stand upright in the
-# south-west corner, under the AXI4 read pins, with their pin edges facing
-# each other across a 60 um gap, where the FIFO's logic sits. Lying flat
-# across the west region they blocked every vertical route on Metal2 and
-# Metal4 but a 164 um column, and global routing overflowed across u_march0.
+# band and one channel apart. The two staging SRAMs lie flat, stacked in the
+# south-west corner, with their pin edges facing each other across a 100 um
+# gap that opens east to the logic, where the FIFO's logic sits. In the
+# middle of the west region they cut its logic in two, and turned upright
+# their gap could be left only upward; both overflowed global routing.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set core   [$block getCoreArea]
@@ -15,7 +15,6 @@ set core_left   [expr {double([$core xMin]) / $dbu}]
 set core_right  [expr {double([$core xMax]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_top    [expr {double([$core yMax]) / $dbu}]
-set sram_gap    60.0
 
 set partitions {}
 set srams      {}
@@ -50,13 +49,15 @@ foreach name $partitions {
 }
 
 # ---------------------------------------------------------- staging SRAMs ----
-# R90 turns the pin edge to the east and R270 to the west
+# MX turns the lower SRAM's pin edge to the north, R0 keeps the upper one's
+# to the south
 set sram        [[$block findInst [lindex $srams 0]] getMaster]
-set sram_width  [expr {double([$sram getHeight]) / $dbu}]
-set sram_y      $core_bottom
-set east_x      [expr {$core_left + round(($sram_width + $sram_gap) / 0.48) * 0.48}]
-place_macro -macro_name [lindex $srams 0] -location [list $core_left $sram_y] -orientation R90 -exact
-place_macro -macro_name [lindex $srams 1] -location [list $east_x $sram_y] -orientation R270 -exact
+set sram_height [expr {double([$sram getHeight]) / $dbu}]
+set sram_gap    100.0
+set lower_y     $core_bottom
+set upper_y     [expr {$core_bottom + round(($sram_height + $sram_gap) / 3.78) * 3.78}]
+place_macro -macro_name [lindex $srams 0] -location [list $core_left $lower_y] -orientation MX -exact
+place_macro -macro_name [lindex $srams 1] -location [list $core_left $upper_y] -orientation R0 -exact
 foreach name $srams {
   [$block findInst $name] setPlacementStatus FIRM
 }

@@ -38,7 +38,7 @@ proc place_row {names x y pitch} {
 }
 
 # ------------------------------------------------------------ AXI4 read ----
-# Beside the staging SRAMs, which stand in the south-west corner
+# Beside the staging SRAMs, which lie in the south-west corner
 set sram_east 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "march"} {

@@ -8,42 +8,53 @@ the shaded terrain layer to the display compositor, eight pixels per beat.
 The design has one top level (`orkney`), four placements of the hardened
 `march` partition and 18 two-port 512 x 32 SRAMs.
 
-![Placed march partition](runs/march.png)
+![Routed march partition](runs/march.png)
 
-**Status: not signed off.** The design is at its trial netlist: every unit
-is in the RTL at full size, the testbench checks every pixel against the
-reference model, and both levels are synthesized and placed on their own
-floorplans. Scan insertion, the clock tree, routing, GDS and the sign-off
-run are the next work. Open items stand in `signoff/pending` and below.
+**Status: not signed off.** Both levels carry scan (20 chains) and clock
+gates. The `march` partition is routed to GDS and has a whole sign-off run
+on record (runs/signoff.csv), whose two misses stand in `signoff/pending`.
+The top is built through its H-tree clock tree, but its global routing
+overflows beside the staging SRAMs, so it has no routed database, GDS or
+sign-off run yet. Every open item stands in `signoff/pending`.
+
+RTL freeze: the RTL is frozen at the commit that declares it in runs/README.rst
+(section "RTL freeze"). From then on an RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
 The next table gives the specification's targets against what has been
-measured so far. Placed figures use estimated parasitics before the clock
-tree, and at the top placement-based views of the partition, so they are
-estimates. Scan is not yet inserted, and its flops add about 0.18 ns to a
-path.
+measured. Partition figures come from its sign-off run on the routed
+layout with extracted parasitics (march run 7). Top figures rest on
+placement parasitics and on the partition's timing views, so they are
+estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| March throughput (`bench_steps_per_kcycle`) | at least 3,950 | 3,945, **miss** | bench `+test=workload` on RTL, 0f0510c |
-| Image against the reference model | every pixel, once | exact in all 9 cases | bench, 7 of 8 runs pass, 255fc13 |
-| Partition worst setup, placed, slow, func, 5% OCV | at least -0.43 ns (5% of the period) | -0.358 ns | march run 6, 6e5cb92 |
-| Top worst setup, placed, slow, func, 5% OCV | at least -0.43 ns | -9.123 ns, **miss** | orkney run 7, 879b516 |
-| Partition logic cells at first synthesis | about 17,000 planned | about 49,600 (3 times) | runs/march_size.rst, 5272206 |
-| Partition outline and start utilization | 52% | 1,811 x 1,637 um, 51.9% | march run 6, 6e5cb92 |
-| Top outline | 5:1 strip | 8,684 x 1,740 um, 4.99:1 | orkney run 6, 87ceb9d |
-| Channels between partitions | at most 40 um | 39.84 um | orkney run 6, 87ceb9d |
-| Setup and hold, both modes, both corners, extracted | 0 ns | not run | |
-| Clock insertion delay, skew, tap spread | 5.1 ns, 0.7 ns, 100 ps | not run (no tree yet) | |
-| Hold buffers | at most 10% of cell area | not run | |
-| Static IR drop | 1.0% top, 2.0% partition | not run | |
-| DRC, LVS | clean | not run | |
+| March throughput (`bench_steps_per_kcycle`) | at least 3,950 | 3,972 | bench `+test=workload`, ef4a1a4 |
+| Image against the reference model | every pixel, once | exact in all 10 cases | bench, 8 of 8 runs pass, af022fd |
+| Coverage, lines and branches | 90% | march 99.83 / 99.66%, top 99.62 / 99.51% | `signoff --only coverage`, af022fd |
+| Mutants caught | 85% all, 70% control | march 26/30, 16/20; top 26/30, 18/20 | `signoff --only mutants`, af022fd |
+| Partition setup, routed, slow, func | 0 ns | -0.368 ns (11 endpoints), **miss** | march run 7, sign-off |
+| Partition hold, routed, both modes and corners | 0 ns | met | march run 7, sign-off |
+| Partition slew | 1 ns | 1.154 ns on 9 pins, **miss** | march run 7, sign-off |
+| Partition DRC, LVS, antennas, grid, IR, equivalence | clean | see runs/signoff.csv | march run 7, sign-off |
+| Partition hold buffers | at most 10% of cell area | 8.40% | `scripts/hold_share.tcl`, march run 7 |
+| Partition scan shift, 4 chains | every chain | pass | `scripts/scan_shift.sh march`, march run 7 |
+| Partition outline, start utilization | 52% | 1,736 x 1,580 um | march run 7 |
+| Top worst setup, placed, slow, func, 5% OCV | at least -0.43 ns | -0.828 ns, **miss** | orkney run 17 (estimate) |
+| Top outline | 5:1 strip | 8,383 x 1,683 um, 4.98:1 | orkney run 22 |
+| Channels between partitions | at most 40 um | 39.84 um | orkney run 22 |
+| Tap spread | 100 ps | 22 ps slow, 20 ps fast | tap report, orkney run 22 (estimate) |
+| Clock insertion delay | 5.1 ns | 5.191 ns slow, **miss** | tap report, orkney run 22 (estimate) |
+| Clock skew, all flops of both levels | 0.7 ns | 1.276 ns slow, **miss** | tap report, orkney run 22 (estimate) |
+| Top global routing | no overflow | 15,951, **miss** | orkney run 23 |
+| Top setup and hold, routed; flat timing; top DRC, LVS, IR | met, clean | not run (no routed top) | |
 
-The throughput miss comes from the refill chain dealing 636 to 648 rays to
-the four partitions instead of 640 each (runs/bench_01_throughput.rst). The
-top's miss is the record queue's own read, whose cells the placer spreads
-over the whole strip (runs/orkney_07_spread_queue.rst).
+The partition's setup miss is the pixel hop's path from its west receiver
+across the partition to its east output register (runs/march_07_routed.rst).
+The top's routing overflow lies beside the staging SRAMs, and the clock
+skew comes from the top's gated branches (runs/orkney_18_clock_route.rst).
 
 ## Using it
 
@@ -58,13 +69,19 @@ The test command, which CI runs, is
     make ci
 
 It runs the reference model's self-check and case check, the testbench at
-both levels (`signoff run --only lock,design,bench`), the partition's flow
+both levels (`signoff run --only lock,design,bench,coverage,mutants`), the partition's flow
 through global placement with the flow check (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies),
 `signoff run --early` on both levels, and the floorplan check of both placed
-levels. It took about 15 minutes on this machine. Other targets: `make cases`, `make bench`, `make synth`,
-`make place`, `make early`, `make check-floorplan`, and `make signoff`, which
-builds both levels to GDS and runs the whole sign-off (hours).
+levels. The bench's coverage and mutants at both levels run beside the
+flow. It took 30 minutes from a clean clone on 4 threads on a loaded
+machine. Other targets: `make cases`, `make bench`, `make synth`,
+`make place`, `make cts`, `make route`, `make finish`, `make early`,
+`make check-floorplan`, `make checks` (the project's own sign-off scripts:
+scan shift, four-state reset, tap report, flat timing, hold-buffer share,
+utilization and channels, top layers), and `make signoff`, which builds
+both levels to GDS and runs the whole sign-off and the project's scripts
+(hours).
 
 ## Repository
 
