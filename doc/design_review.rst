@@ -71,7 +71,10 @@ named by their ``+test`` argument, and own scripts by their make target.
      - high
      - With ``test_mode`` high every internal reset comes from its pin, in the
        top and in each partition (section 9).
-     - scan shift simulation (after scan insertion)
+     - ``make scan-shift``: the partition's 4 chains pass on its routed
+       netlist, with zeros shifted through every reset flop; the top's 20
+       chains passed on the placed netlists of the first scan insertion and
+       wait for the routed top
    * - 7
      - A one-cycle core event is missed by ``clk_lite`` in about half the
        frames, and a register command acts twice in the core.
@@ -93,7 +96,8 @@ named by their ``+test`` argument, and own scripts by their make target.
      - medium
      - Partition port budgets sized for that hop, and the top's chain-end
        registers hang on the branch of the partition they face.
-     - flat timing of the routed design (after routing)
+     - ``make checks`` (flat timing of the routed design); not run yet, since
+       the top is not routed
    * - 10
      - A window row that starts 16 bytes before a 4 KB boundary crosses it in
        one burst.
@@ -105,7 +109,9 @@ named by their ``+test`` argument, and own scripts by their make target.
        0.35 ns), not the Liberty's 1.03 ns and 0.40 ns.
      - low
      - Both figures are used in the hold-buffer budget.
-     - hold-buffer share of cell area (after routing)
+     - ``make checks`` (hold-buffer share): 8.40% of the routed partition's
+       cell area, 103 hold buffers on SRAM data inputs; the top waits for its
+       route
    * - 12
      - About 5,000 scan flops already need 0.32 mm2, so the planned 0.36 mm2
        of partition cells was too small for a 52% outline.

@@ -78,6 +78,22 @@ proc row_at {block x y} {
       set best $row
     }
   }
+  if {$best ne ""} {
+    return $best
+  }
+
+  # Under a macro (the staging SRAMs stand in the band's west end) the
+  # nearest row takes the buffer
+  set distance ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set dx [expr {max(0.0, max([microns [$box xMin]] - $x, $x - [microns [$box xMax]]))}]
+    set dy [expr {max(0.0, max([microns [$box yMin]] - $y, $y - [microns [$box yMax]]))}]
+    if {$distance eq "" || $dx + $dy < $distance} {
+      set best $row
+      set distance [expr {$dx + $dy}]
+    }
+  }
   if {$best eq ""} {
     utl::error FLW 920 "clock_tree.tcl: no row at ($x, $y)"
   }
@@ -96,6 +112,7 @@ proc place_buffer {block master name x y} {
   set site  [[$row getSite] getWidth]
   set box   [$row getBBox]
   set left  [expr {round($x * $dbu) - [$master getWidth] / 2}]
+  set left  [expr {max([$box xMin], min($left, [$box xMax] - [$master getWidth]))}]
   set left  [expr {[$box xMin] + round(double($left - [$box xMin]) / $site) * $site}]
   set inst  [odb::dbInst_create $block $master $name]
   $inst setOrient    [$row getOrient]

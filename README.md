@@ -12,7 +12,9 @@ The design has one top level (`orkney`), four placements of the hardened
 
 **Status: not signed off.** Both levels carry scan (20 chains) and clock
 gates. The `march` partition is routed to GDS and has a whole sign-off run
-on record (runs/signoff.csv), whose two misses stand in `signoff/pending`.
+on record (runs/signoff.csv): 26 checks pass and two miss, setup by 0.368 ns
+and slew, which stand in `signoff/pending`. That run read FAIL, because
+the rows were written while it ran; with them it reads OPEN.
 The top is built through its H-tree clock tree, but its global routing
 overflows beside the staging SRAMs, so it has no routed database, GDS or
 sign-off run yet. Every open item stands in `signoff/pending`.
@@ -38,7 +40,10 @@ estimates.
 | Partition setup, routed, slow, func | 0 ns | -0.368 ns (11 endpoints), **miss** | march run 7, sign-off |
 | Partition hold, routed, both modes and corners | 0 ns | met | march run 7, sign-off |
 | Partition slew | 1 ns | 1.154 ns on 9 pins, **miss** | march run 7, sign-off |
-| Partition DRC, LVS, antennas, grid, IR, equivalence | clean | see runs/signoff.csv | march run 7, sign-off |
+| Partition DRC, LVS, antennas, grid, equivalence, RTL match | clean | all pass | march run 7, sign-off |
+| Partition static IR drop | 2.0% (its share of 3%) | 0.06% (0.67 mV), ideal supplies at its TopMetal1 pins | march run 7, sign-off |
+| Partition power, workload | | 52.5 mW | march run 7, sign-off |
+| Partition clock latency, skew | | 2.75 ns, 0.53 ns | march run 7, sign-off |
 | Partition hold buffers | at most 10% of cell area | 8.40% | `scripts/hold_share.tcl`, march run 7 |
 | Partition scan shift, 4 chains | every chain | pass | `scripts/scan_shift.sh march`, march run 7 |
 | Partition outline, start utilization | 52% | 1,736 x 1,580 um | march run 7 |
