@@ -74,5 +74,29 @@ Run    Change                                          Result
 23     top routing reserve lowered                     GRT 15,951
 =====  ==============================================  ========================
 
+Run 24 laid the SRAMs flat, stacked in the south-west corner with a 100 um
+gap that opens east. A global route of its placement before repair (a
+session of its own, the top's reserve) overflowed by 1,907 against 15,951,
+all of it over the upper SRAM, where nets from the gap cross northward to
+the logic above instead of going round. The logic above the SRAMs placed
+worse, though: the placed worst setup is -3.49 ns (CORDIC, u_view to
+u_rays, the frame counter), against -0.83 ns in run 17. After its tree,
+hold repair inserted 6,273 hold buffers on 6,789 failing endpoints, and the
+flow's global-route stage then stopped in legalization after the antenna
+diodes went in:
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (14).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+=====  ==============================================  ========================
+Run    Change                                          Result
+=====  ==============================================  ========================
+24     SRAMs flat in the south-west corner             GRT check 1,907; placed
+                                                       WNS -3.49 ns; 6,273 hold
+                                                       buffers; DPL-0033
+=====  ==============================================  ========================
+
 Not run: detailed routing, GDS, the top's sign-off run, flat timing and the
 routed tap report.

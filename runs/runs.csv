@@ -27,3 +27,4 @@ march_08,march,6_final (ECO),-0.342,,,0,0,,march_07_routed.rst
 orkney_18,orkney,4_cts,,,,,,,orkney_18_clock_route.rst
 orkney_22,orkney,5_1_grt,,,-1.289,18499,,,orkney_18_clock_route.rst
 orkney_23,orkney,5_1_grt,,,-1.289,15951,,,orkney_18_clock_route.rst
+orkney_24,orkney,4_cts,-3.492,-269.966,-0.263,1907,,,orkney_18_clock_route.rst

@@ -16,8 +16,9 @@ on record (runs/signoff.csv): 26 checks pass and two miss, setup by 0.368 ns
 and slew, which stand in `signoff/pending`. That run read FAIL, because
 the rows were written while it ran; with them it reads OPEN.
 The top is built through its H-tree clock tree, but its global routing
-overflows beside the staging SRAMs, so it has no routed database, GDS or
-sign-off run yet. Every open item stands in `signoff/pending`.
+overflows beside the staging SRAMs (and, with them moved to the south-west
+corner, hold repair after the tree took 6,273 buffers and legalization then
+failed), so it has no routed database, GDS or sign-off run yet. Every open item stands in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at the commit that declares it in runs/README.rst
 (section "RTL freeze"). From then on an RTL change needs a reason from a
@@ -47,13 +48,13 @@ estimates.
 | Partition hold buffers | at most 10% of cell area | 8.40% | `scripts/hold_share.tcl`, march run 7 |
 | Partition scan shift, 4 chains | every chain | pass | `scripts/scan_shift.sh march`, march run 7 |
 | Partition outline, start utilization | 52% | 1,736 x 1,580 um | march run 7 |
-| Top worst setup, placed, slow, func, 5% OCV | at least -0.43 ns | -0.828 ns, **miss** | orkney run 17 (estimate) |
-| Top outline | 5:1 strip | 8,383 x 1,683 um, 4.98:1 | orkney run 22 |
+| Top worst setup, placed, slow, func, 5% OCV | at least -0.43 ns | -0.828 ns (run 17), -3.49 ns (run 24), **miss** | orkney runs 17, 24 (estimates) |
+| Top outline | 5:1 strip | 8,383 x 1,683 um (14.1 mm2), 4.98:1 | orkney run 22 |
 | Channels between partitions | at most 40 um | 39.84 um | orkney run 22 |
 | Tap spread | 100 ps | 22 ps slow, 20 ps fast | tap report, orkney run 22 (estimate) |
 | Clock insertion delay | 5.1 ns | 5.191 ns slow, **miss** | tap report, orkney run 22 (estimate) |
 | Clock skew, all flops of both levels | 0.7 ns | 1.276 ns slow, **miss** | tap report, orkney run 22 (estimate) |
-| Top global routing | no overflow | 15,951, **miss** | orkney run 23 |
+| Top global routing | no overflow | 15,951, **miss**; 1,907 before repair with the SRAMs moved | orkney runs 23, 24 |
 | Top setup and hold, routed; flat timing; top DRC, LVS, IR | met, clean | not run (no routed top) | |
 
 The partition's setup miss is the pixel hop's path from its west receiver
