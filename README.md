@@ -47,7 +47,7 @@ estimates.
 | Partition clock latency, skew | | 2.75 ns, 0.53 ns | march run 7, sign-off |
 | Partition hold buffers | at most 10% of cell area | 8.40% | `scripts/hold_share.tcl`, march run 7 |
 | Partition scan shift, 4 chains | every chain | pass | `scripts/scan_shift.sh march`, march run 7 |
-| Partition outline, start utilization | 52% | 1,736 x 1,580 um | march run 7 |
+| Partition outline, utilization | 52% at start | 1,736 x 1,580 um (2.73 mm2); 53.9% placed, 61.7% routed | `scripts/check_utilization.tcl`, march run 7 |
 | Top worst setup, placed, slow, func, 5% OCV | at least -0.43 ns | -0.828 ns (run 17), -3.49 ns (run 24), **miss** | orkney runs 17, 24 (estimates) |
 | Top outline | 5:1 strip | 8,383 x 1,683 um (14.1 mm2), 4.98:1 | orkney run 22 |
 | Channels between partitions | at most 40 um | 39.84 um | orkney run 22 |
