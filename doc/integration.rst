@@ -132,7 +132,11 @@ gap.
 
 The top holds, from west to east, a region of 850 um for its own logic and
 the two staging SRAMs, the four partitions with channels of 40 um, and a
-region of 450 um for the pixel output. The east region holds the 96-record
+region of 450 um for the pixel output. The staging SRAMs stand upright
+(R90) against the west edge of the core, one above the other and 40 um
+apart, with their pin edges facing east into the region's logic, which
+fills the 620 um east of them; the AXI4 read pins on the south edge and the
+pose and AXI4-Lite pins on the north edge start 20 um east of them. The east region holds the 96-record
 queue (about 0.28 mm2 of cells) and the pixel output's other logic, about
 0.33 mm2, which is 43% of its 450 um by 1,700 um. A south band of 60 um below the
 partitions carries the clock, reset and scan wiring, and a margin of 20 um
@@ -147,7 +151,10 @@ channels take no cell.
 The partition's grid has Metal1 rails and TopMetal1 straps, which are its
 supply pins, with Metal5 straps across each bank's Metal4 supply pins. The
 top's own regions have Metal1 rails, TopMetal1 and TopMetal2. Over the
-partitions only TopMetal2 runs, joined to their TopMetal1 pins.
+partitions only TopMetal2 runs, joined to their TopMetal1 pins. Over each
+staging SRAM, TopMetal1 straps at a pitch of 18.9 um cross its Metal4
+supply pins, which run east to west with the macro turned, and join them
+through via stacks.
 
 4 Clock tree
 ============

@@ -306,6 +306,16 @@ if {$level eq "orkney"} {
   }
   verdict "two staging SRAMs in the west region" [expr {[llength $srams] == 2 && ![llength $outside]}] $outside
 
+  # R90 turns the SRAM's pin edge to the east, towards the region's logic
+  set turned {}
+  foreach inst $srams {
+    if {[$inst getOrient] ne "R90" || [[$inst getBBox] xMin] - [$core xMin] > 1000} {
+      lappend turned "[$inst getName] [$inst getOrient]"
+    }
+  }
+  verdict "staging SRAMs R90 against the west edge, pins facing east" \
+    [expr {[llength $srams] == 2 && ![llength $turned]}] $turned
+
   # -------------------------------------------------------- keep-outs ----
   set crowded {}
   foreach inst [$block getInsts] {

@@ -105,8 +105,9 @@ set root_y   [expr {$band_bottom + 0.1}]
 
 # Buffers stand on the site grid, centred on their point. Those in the
 # band are fixed where they stand, and those among the top's logic are
-# legalized with it.
-proc place_buffer {block master name x y} {
+# legalized with it. The buffers of a clock gate stand on one point, so
+# they are always left to legalization, wherever the gate lies.
+proc place_buffer {block master name x y {movable 0}} {
   set dbu   [$block getDbUnitsPerMicron]
   set row   [row_at $block $x $y]
   set site  [[$row getSite] getWidth]
@@ -117,7 +118,7 @@ proc place_buffer {block master name x y} {
   set inst  [odb::dbInst_create $block $master $name]
   $inst setOrient    [$row getOrient]
   $inst setLocation  $left [$box yMin]
-  $inst setPlacementStatus [expr {$y < $::clock_band_top ? "FIRM" : "PLACED"}]
+  $inst setPlacementStatus [expr {$y < $::clock_band_top && !$movable ? "FIRM" : "PLACED"}]
   return $inst
 }
 
@@ -373,11 +374,15 @@ dict for {name iterm} $sinks {
   }
 }
 
+# Each side's branch starts at the tap of the end partition it faces,
+# like the chain branches: from the root it ran the half strip beside the
+# H-tree with smaller buffers and arrived 0.1 to 0.5 ns after the target
+# before any gate, so that no gated branch behind it could be balanced.
 set top_y [expr {$band_top - 40.0}]
-foreach side {west east} region [list $west_region $east_region] {
+foreach side {west east} region [list $west_region $east_region] tap {0 3} {
   set iterms [dict get $side_sinks $side]
-  set start_x [expr {$port_x + ($side eq "west" ? -8.0 : 8.0)}]
-  side_branch $block $buffer clock_top_$side $root_net $start_x $top_y $iterms $region
+  set start_x [expr {[lindex $tap_x $tap] + ($side eq "west" ? -8.0 : 8.0)}]
+  side_branch $block $buffer clock_top_$side [lindex $tap_nets $tap] $start_x $top_y $iterms $region
   dict set branches clock_top_$side $iterms
   utl::info FLW 934 "clock_top_$side: [llength $iterms] registers"
 }
@@ -447,10 +452,12 @@ lappend gates {*}$split_gates
 
 # A clock gate hangs on the trunk buffer of its side nearest to it,
 # through a buffer beside it, so that its registers are not a whole tree
-# later than the rest of the top. Its weak output drives one buffer beside
-# it, which feeds the forwarded clock's port buffer and the head of the
-# gated registers. The tree builder takes a net with a port buffer on it
-# as already buffered, so the registers need that head of their own.
+# later than the rest of the top. Where the gated clock also feeds other
+# logic (the forwarded clock's port buffer), its weak output drives one
+# buffer beside it, which feeds that logic and the head of the gated
+# registers; otherwise it drives the head alone. The tree builder takes a
+# net with a port buffer on it as already buffered, so the registers need
+# that head of their own.
 set drive_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set head_buffer  [[ord::get_db] findMaster sg13g2_buf_4]
 set gate_index   0
@@ -500,16 +507,30 @@ foreach entry $gates {
     }
   }
   set name  [expr {$gate_index ? "clock_gated_$gate_index" : "clock_gated"}]
-  set feed  [place_buffer $block $buffer ${name}_feed [microns $x] [microns $y]]
+  set feed  [place_buffer $block $buffer ${name}_feed [microns $x] [microns $y] 1]
   set feed_net [new_net $block ${name}_feed]
   receive $feed [[$nearest findITerm X] getNet]
   drive   $feed $feed_net
   $iterm connect $feed_net
 
-  set drive [place_buffer $block $drive_buffer ${name}_drive [microns $x] [microns $y]]
-  set drive_net [new_net $block ${name}_drive]
-  set head  [place_buffer $block $head_buffer $name [microns $x] [microns $y]]
+  # The drive buffer is needed only where the gated clock also feeds other
+  # logic; a gate with registers alone drives the head itself, one stage
+  # earlier
+  set others 0
+  foreach pin [$gated_net getITerms] {
+    set load [$pin getInst]
+    if {$load ne $gate && [[$pin getMTerm] getIoType] eq "INPUT" && ![[$load getMaster] isSequential]} {
+      incr others
+    }
+  }
+  set head  [place_buffer $block $head_buffer $name [microns $x] [microns $y] 1]
   set out   [new_net $block $name]
+  if {$others} {
+    set drive [place_buffer $block $drive_buffer ${name}_drive [microns $x] [microns $y] 1]
+    set drive_net [new_net $block ${name}_drive]
+  } else {
+    set drive_net $gated_net
+  }
   foreach pin [$gated_net getITerms] {
     set load [$pin getInst]
     if {$load eq $gate || [[$pin getMTerm] getIoType] ne "INPUT"} {
@@ -522,8 +543,10 @@ foreach entry $gates {
       $pin connect $drive_net
     }
   }
-  receive $drive $gated_net
-  drive   $drive $drive_net
+  if {$others} {
+    receive $drive $gated_net
+    drive   $drive $drive_net
+  }
   receive $head  $drive_net
   drive   $head  $out
   incr gate_index

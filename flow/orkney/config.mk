@@ -44,6 +44,15 @@ export GLOBAL_PLACEMENT_ARGS = -incremental
 # south band, up to the partition's height away.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 1700}
 
+# --------------------------------------------------------------- repair ----
+# The top's hold misses are mostly flop-to-flop paths with no logic (scan
+# chains, the record queue's shifting entries) between gated branches.
+# The shared margin of 0.15 ns asked 6,273 hold buffers of run 24 after the
+# tree; 35 ps was the largest gap seen between the flow and sign-off, so
+# 0.08 ns keeps twice that in hand. Repair after global routing times the
+# routed tree again.
+export HOLD_SLACK_MARGIN   = 0.08
+
 # ----------------------------------------------------------- clock tree ----
 # The clock tree script places the H-tree to the partition taps and the
 # branches to the top's own registers, then runs the tree builder below

@@ -3,11 +3,13 @@
 # ============================================================================
 
 # The partitions stand west to east in name order, all R0, above the south
-# band and one channel apart. The two staging SRAMs lie flat, stacked in the
-# south-west corner, with their pin edges facing each other across a 100 um
-# gap that opens east to the logic, where the FIFO's logic sits. In the
-# middle of the west region they cut its logic in two, and turned upright
-# their gap could be left only upward; both overflowed global routing.
+# band and one channel apart. The two staging SRAMs stand upright against
+# the west edge of the core, one above the other, with their pin edges
+# facing east into the west region's logic. Every placement that had the
+# pins face each other across a gap overflowed global routing: in the
+# middle of the region, turned upright side by side, and lying flat in the
+# south-west corner, where the nets from the gap crossed the upper SRAM
+# northward, over which only Metal5 runs, in the wrong direction.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set core   [$block getCoreArea]
@@ -49,17 +51,30 @@ foreach name $partitions {
 }
 
 # ---------------------------------------------------------- staging SRAMs ----
-# MX turns the lower SRAM's pin edge to the north, R0 keeps the upper one's
-# to the south
+# R90 turns the pin edge, the south edge at R0, to the east. The pair
+# stands from the south edge of the core, 40 um apart, which leaves the
+# north of the column to the pose and AXI4-Lite pins' wiring.
 set sram        [[$block findInst [lindex $srams 0]] getMaster]
-set sram_height [expr {double([$sram getHeight]) / $dbu}]
-set sram_gap    100.0
+set sram_length [expr {double([$sram getWidth]) / $dbu}]
+set sram_gap    40.0
 set lower_y     $core_bottom
-set upper_y     [expr {$core_bottom + round(($sram_height + $sram_gap) / 3.78) * 3.78}]
-place_macro -macro_name [lindex $srams 0] -location [list $core_left $lower_y] -orientation MX -exact
-place_macro -macro_name [lindex $srams 1] -location [list $core_left $upper_y] -orientation R0 -exact
+set upper_y     [expr {$core_bottom + ceil(($sram_length + $sram_gap) / 3.78) * 3.78}]
+place_macro -macro_name [lindex $srams 0] -location [list $core_left $lower_y] -orientation R90 -exact
+place_macro -macro_name [lindex $srams 1] -location [list $core_left $upper_y] -orientation R90 -exact
 foreach name $srams {
-  [$block findInst $name] setPlacementStatus FIRM
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  # The pins must face the logic; a kit view with them elsewhere stops here
+  set box [$inst getBBox]
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend pin_x [[$iterm getBBox] xMax]
+    }
+  }
+  if {[lindex [lsort -integer $pin_x] 0] < [$box xMax] - 2 * $dbu} {
+    utl::error FLW 914 "macros.tcl: $name has signal pins away from its east edge"
+  }
 }
 
 # ------------------------------------------------------------- keep-outs ----

@@ -28,7 +28,10 @@ add_pdn_stripe -grid partitions -layer TopMetal2 -width 4.00 -pitch 40.00 -offse
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # ------------------------------------------------------- staging SRAMs ----
+# The SRAMs stand turned (R90), so their Metal4 supply pins run east to
+# west across the whole macro. TopMetal1 stripes cross each of them and
+# join it through a via stack.
 define_pdn_grid -name staging -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist -grid_over_boundary
-add_pdn_stripe -grid staging -layer Metal5 -width 2.00 -pitch 12.00 -offset 3.0
-add_pdn_connect -grid staging -layers {Metal4 Metal5}
-add_pdn_connect -grid staging -layers {Metal5 TopMetal1}
+add_pdn_stripe -grid staging -layer TopMetal1 -width 2.20 -pitch 18.90 -offset 4.0
+add_pdn_connect -grid staging -layers {Metal4 TopMetal1}
+add_pdn_connect -grid staging -layers {TopMetal1 TopMetal2}

@@ -38,18 +38,21 @@ proc place_row {names x y pitch} {
 }
 
 # ------------------------------------------------------------ AXI4 read ----
-# Beside the staging SRAMs, which lie in the south-west corner
+# East of the staging SRAMs. Pins are placed before the macros, so their
+# east edge is taken from the plan: turned R90 against the core's west
+# edge (macros.tcl), an SRAM is as wide as its master is tall.
 set sram_east 0.0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "march"} {
-    set sram_east [expr {max($sram_east, double([[$inst getBBox] xMax]) / $dbu)}]
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "march"} {
+    set sram_east [expr {max($sram_east, double([[$block getCoreArea] xMin] + [$master getHeight]) / $dbu)}]
   }
 }
 place_row [ports_matching $block {m_axi_ar* m_axi_r*}] [expr {$sram_east + 20.0}] 0.0 1.92
 
 # ----------------------------------------------------- pose, AXI4-Lite ----
 place_row [ports_matching $block {clk_lite_out lite_rst_n irq s_axil_* pose_*}] \
-  $start $die_height 2.88
+  [expr {$sram_east + 20.0}] $die_height 2.88
 
 # --------------------------------------------------- compositor stream ----
 set pixels [ports_matching $block {pix_*}]

@@ -213,7 +213,12 @@ module orkney_registers (
     end else begin
       repeat_q      <= write_valid && write_index == INDEX_CMD && w_strb_q[0] && w_data_q[0];
       irq_status_q  <= (irq_status_q & ~irq_clear) | {axi_error, frame_done};
-      frame_count_q <= frame_count_q + {31'd0, frame_done};
+      // The count increments on its own value, frame_done only enabling
+      // the load: frame_done comes from the east region, and as the adder's
+      // carry-in it rippled through all 32 bits after crossing the strip
+      if (frame_done) begin
+        frame_count_q <= frame_count_q + 32'd1;
+      end
 
       if (write_valid && write_index == INDEX_CTRL) begin
         ctrl_q <= (ctrl_q & ~write_mask[1:0]) | (w_data_q[1:0] & write_mask[1:0]);
