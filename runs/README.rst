@@ -46,3 +46,16 @@ reason from a report, a review or a failing test, named in its commit and
 in the run record that it serves. Known reasons for the next change: the
 partition's setup miss on the pixel hop's path across the partition (march
 run 7).
+
+Changes after the freeze are listed in the next table.
+
+=======  ========================  ==============================================
+Commit   File                      Reason
+=======  ========================  ==============================================
+6b4a7b9  orkney_registers.sv       the frame counter took ``frame_done`` as its
+                                   adder's carry-in, 33 stages after a crossing
+                                   of the strip: -3.223 ns in the timing report
+                                   of orkney run 24 (orkney_25_upright_srams.rst);
+                                   it now increments on its own value with
+                                   ``frame_done`` as the enable
+=======  ========================  ==============================================

@@ -28,3 +28,5 @@ orkney_18,orkney,4_cts,,,,,,,orkney_18_clock_route.rst
 orkney_22,orkney,5_1_grt,,,-1.289,18499,,,orkney_18_clock_route.rst
 orkney_23,orkney,5_1_grt,,,-1.289,15951,,,orkney_18_clock_route.rst
 orkney_24,orkney,4_cts,-3.492,-269.966,-0.263,1907,,,orkney_18_clock_route.rst
+orkney_25,orkney,3_place,0.155,0.000,-0.272,,,,orkney_25_upright_srams.rst
+orkney_26,orkney,5_1_grt,-0.031,-0.410,0.028,0,,,orkney_25_upright_srams.rst

@@ -374,15 +374,11 @@ dict for {name iterm} $sinks {
   }
 }
 
-# Each side's branch starts at the tap of the end partition it faces,
-# like the chain branches: from the root it ran the half strip beside the
-# H-tree with smaller buffers and arrived 0.1 to 0.5 ns after the target
-# before any gate, so that no gated branch behind it could be balanced.
 set top_y [expr {$band_top - 40.0}]
-foreach side {west east} region [list $west_region $east_region] tap {0 3} {
+foreach side {west east} region [list $west_region $east_region] {
   set iterms [dict get $side_sinks $side]
-  set start_x [expr {[lindex $tap_x $tap] + ($side eq "west" ? -8.0 : 8.0)}]
-  side_branch $block $buffer clock_top_$side [lindex $tap_nets $tap] $start_x $top_y $iterms $region
+  set start_x [expr {$port_x + ($side eq "west" ? -8.0 : 8.0)}]
+  side_branch $block $buffer clock_top_$side $root_net $start_x $top_y $iterms $region
   dict set branches clock_top_$side $iterms
   utl::info FLW 934 "clock_top_$side: [llength $iterms] registers"
 }
@@ -450,9 +446,14 @@ foreach entry $gates {
 }
 lappend gates {*}$split_gates
 
-# A clock gate hangs on the trunk buffer of its side nearest to it,
-# through a buffer beside it, so that its registers are not a whole tree
-# later than the rest of the top. Where the gated clock also feeds other
+# The clock gates of each region hang on a branch of their own from the
+# root, below which the tree builder builds a tree to their clock pins, so
+# that their registers are not a whole tree later than the rest of the
+# top. Hung on the nearest buffer of the registers' branch, as before, up
+# to 60 gates loaded one trunk buffer and their branches arrived up to
+# 1.5 ns after the target (run 25). A gate that placement left outside
+# both regions still hangs on the root through a buffer beside it.
+# Where the gated clock also feeds other
 # logic (the forwarded clock's port buffer), its weak output drives one
 # buffer beside it, which feeds that logic and the head of the gated
 # registers; otherwise it drives the head alone. The tree builder takes a
@@ -461,6 +462,7 @@ lappend gates {*}$split_gates
 set drive_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set head_buffer  [[ord::get_db] findMaster sg13g2_buf_4]
 set gate_index   0
+set gate_pins    [dict create west {} east {}]
 foreach entry $gates {
   lassign $entry side iterm gated_net
   set gate [$iterm getInst]
@@ -493,25 +495,19 @@ foreach entry $gates {
       $gate setPlacementStatus PLACED
     }
   }
-  set nearest  $root
-  set distance ""
-  foreach inst [$block getInsts] {
-    if {![string match clock_top_${side}_* [$inst getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] inst_x inst_y
-    set gap [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-    if {$distance eq "" || $gap < $distance} {
-      set nearest  $inst
-      set distance $gap
-    }
-  }
+  # The gate's region, where it now stands
+  set gate_x [microns $x]
+  set side   [expr {$gate_x < $west_edge ? "west" : ($gate_x > $east_edge ? "east" : "far")}]
   set name  [expr {$gate_index ? "clock_gated_$gate_index" : "clock_gated"}]
-  set feed  [place_buffer $block $buffer ${name}_feed [microns $x] [microns $y] 1]
-  set feed_net [new_net $block ${name}_feed]
-  receive $feed [[$nearest findITerm X] getNet]
-  drive   $feed $feed_net
-  $iterm connect $feed_net
+  if {$side in {west east}} {
+    dict lappend gate_pins $side $iterm
+  } else {
+    set feed  [place_buffer $block $buffer ${name}_feed [microns $x] [microns $y] 1]
+    set feed_net [new_net $block ${name}_feed]
+    receive $feed $root_net
+    drive   $feed $feed_net
+    $iterm connect $feed_net
+  }
 
   # The drive buffer is needed only where the gated clock also feeds other
   # logic; a gate with registers alone drives the head itself, one stage
@@ -552,6 +548,19 @@ foreach entry $gates {
   incr gate_index
 }
 
+set gates_y   [expr {$band_top - 52.0}]
+set gate_nets {}
+foreach side {west east} region [list $west_region $east_region] {
+  set iterms [dict get $gate_pins $side]
+  if {![llength $iterms]} {
+    continue
+  }
+  set start_x [expr {$port_x + ($side eq "west" ? -16.0 : 16.0)}]
+  side_branch $block $buffer clock_gates_$side $root_net $start_x $gates_y $iterms $region
+  lappend gate_nets clock_gates_$side
+  utl::info FLW 934 "clock_gates_$side: [llength $iterms] clock gates"
+}
+
 # --------------------------------------------------------------- checks ----
 # Every branch head must be named in CTS_ARGS. A listed branch that this
 # floorplan does not need (the far branch) is left out of the call.
@@ -575,6 +584,9 @@ foreach name [dict keys $branches] {
     lappend present $name
   }
 }
+
+# The gates' branches are built by the tree builder too
+lappend present {*}$gate_nets
 
 # Gates behind the register clock's gate get a tree on their own output
 set handled [lmap entry $gates {[[lindex $entry 1] getInst] getName}]
@@ -605,40 +617,22 @@ proc ::clock_tree_synthesis {args} {
   utl::info FLW 932 "clock tree built by clock_tree.tcl, not rebuilt"
 }
 
-# Each SRAM clock pin joins the nearest leaf net with room under the
-# fanout limit of 8
+# Each SRAM's clock pins join the trunk of its side's branch just ahead
+# of the branch head, where the delay stages that balance the branch do
+# not reach them, so that the SRAM is clocked about 1 ns before the
+# registers that capture its read data. Its clock-to-output is 7.0 ns at
+# the slow corner; on the nearest leaf net, as before, a gated leaf
+# clocked it 0.73 ns after its capture flops, and the read data missed
+# setup (orkney run 26).
 foreach pin $macro_pins {
   lassign [[$pin getInst] getLocation] x y
-  set best ""
-  foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [llength [$net getITerms]] > 8
-        || ![string match clkbuf* [[$driver getInst] getName]]} {
-      continue
-    }
-    set leaf 1
-    foreach load [$net getITerms] {
-      if {$load ne $driver && ![[[$load getInst] getMaster] isSequential]} {
-        set leaf 0
-      }
-    }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$leaf && ($best eq "" || $distance < $best_distance)} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 942 "clock_tree.tcl: no leaf net for [[$pin getInst] getName]"
-  }
-  $pin connect $best
-
-  # The sinks are listed by instance, so a two-port SRAM's other clock pin
-  # is joined here, to the same leaf net
-  foreach other [[$pin getInst] getITerms] {
-    if {[string match *CLK [[$other getMTerm] getName]] && [$other getNet] eq "NULL"} {
-      $other connect $best
+  set side  [expr {[microns $x] < $centre_x ? "west" : "east"}]
+  set trunk [[[$block findInst clock_top_$side] findITerm A] getNet]
+  # Both ports' clock pins left clk with the other sinks; the tied BIST
+  # clock pins keep their nets
+  foreach clock_pin [[$pin getInst] getITerms] {
+    if {[string match *CLK [[$clock_pin getMTerm] getName]] && [$clock_pin getNet] eq "NULL"} {
+      $clock_pin connect $trunk
     }
   }
 }
@@ -687,10 +681,19 @@ proc partition_arrival {tap_pins insertion} {
   return [expr {[mean_arrival $tap_pins] + $insertion}]
 }
 
-# The partitions' registers set the target. A branch that already arrives
-# later is left as it is and reported: balancing the whole top to it would
-# raise the insertion delay of every register.
+# The partitions' registers set the target, or the latest branch where it
+# is later, up to a cap that leaves the insertion delay's limit of 5.1 ns
+# room for the spread inside a branch. The stem's delay then moves the
+# partitions and their chain branches to it; the top's own branches hang
+# on the root, ahead of that delay. A branch later than the cap is left
+# as it is and reported.
+set target_cap 4.5
 set target [partition_arrival $tap_pins $insertion]
+set latest $target
+dict for {name iterms} $branches {
+  set latest [expr {max($latest, [mean_arrival $iterms])}]
+}
+set target [expr {max($target, min($latest, $target_cap))}]
 dict for {name iterms} $branches {
   set late [mean_arrival $iterms]
   if {$late > $target + 0.05} {
