@@ -209,6 +209,8 @@ Branch                 Starts at                    Sinks
 ``clock_top_west``     root                         the west region's other registers
 ``clock_top_east``     root                         the east region's other registers
 ``clock_top_far``      root                         registers placed outside both regions
+``clock_gates_west``   root                         the clock pins of the west region's gates
+``clock_gates_east``   root                         the clock pins of the east region's gates
 ``clock_gated``        the ``clk_lite`` clock gate  the register block
 ``clock_gated_``\ n     each other clock gate        the gate's registers
 =====================  ===========================  ===============================================
@@ -221,16 +223,21 @@ registers moves to them. Gates behind the ``clk_lite`` gate get a tree on
 their own outputs.
 
 The chain registers are found from the end partitions' chain pins, through
-repeaters and at most one gate of other logic. The clock gate hangs on the
-nearest buffer of its side's branch through a buffer beside it, and its
-output drives one buffer, which feeds the ``clk_lite_out`` port buffer and
-the head of the gated registers. The tree builder takes a net with a port
-buffer on it as already built, so the gated registers need that head of
-their own. The staging SRAMs' clock pins join the nearest leaf net of the
-built tree, because the tree builder would otherwise give them a short tree
-of their own and clock them well ahead of the registers. The far branch
-exists only when placement leaves registers in the band, the channels or
-the north margin, and the script then warns.
+repeaters and at most one gate of other logic. The clock gates of each
+region hang on a branch of their own, ``clock_gates_west`` or
+``clock_gates_east``, below which the tree builder builds a tree to the
+gates' clock pins, which it takes as sinks. A gate that placement left
+outside both regions hangs on the root through a buffer beside it. Where a
+gate's output also feeds other logic (the ``clk_lite_out`` port buffer), it
+drives one buffer, which feeds that logic and the head of the gated
+registers; otherwise it drives the head alone. The tree builder takes a net
+with a port buffer on it as already built, so the gated registers need that
+head of their own. The staging SRAMs' clock pins join the trunk of the west
+branch just ahead of its head, where the branch's delay stages do not reach
+them, so that an SRAM is clocked about 1 ns before the registers that
+capture its read data (its clock-to-output is 7.0 ns at the slow corner).
+The far branch exists only when placement leaves registers in the band, the
+channels or the north margin, and the script then warns.
 
 4.3 Balance
 -----------
@@ -239,27 +246,28 @@ The tree builder balances each net on its own, and a macro's insertion
 delay only against registers on the same net, so the script runs it on the
 branch heads itself and then balances the branches against the partitions.
 Delay stages (``sg13g2_buf_2``) are added ahead of each head until each
-group's mean register arrival meets the partitions' register arrival, at
-the slow corner with placement parasitics. A group that already arrives
-later is left as it is and reported, since balancing every branch to it
-would raise the insertion delay of the whole top. A partition register
+group's mean register arrival meets the target, at the slow corner with
+placement parasitics. The target is the partitions' register arrival, or
+the latest branch's where that is later, up to 4.5 ns, which leaves the
+insertion delay's limit of 5.1 ns room for the spread inside a branch. A
+group that arrives later than the target is left as it is and reported. A
+partition register
 counts as its tap's arrival plus the mean of the minimum and maximum clock
 tree path of the partition's slow timing view, so the balance follows the
 partition views that the flow reads. Stages ahead of the stem move the four
-taps together. The flow's own call of the tree builder then only reports,
+taps and the chain branches together; the top's own branches hang on the
+root, ahead of them. The flow's own call of the tree builder then only reports,
 because a second call in one session stops in buffer characterization
 (CTS-0065).
 
 4.4 Routing layers
 ------------------
 
-The trunk nets drive only buffers, so the global router takes them as
-non-leaf clock nets. The script gives clock nets the layers from Metal2 to
-TopMetal2, which lets the trunk use TopMetal2 in the band between the
-grid's straps, which leave 36 um of TopMetal2 free between the two ground
-straps in the band. Leaf nets keep the signal layers up to Metal5. No
-global route of the top has yet completed with this tree, so the trunk's
-layers are not yet confirmed.
+Clock nets keep the signal layers, Metal2 to Metal5, and the trunk runs in
+the south band on them. Given TopMetal1 and TopMetal2 for clock nets, the
+global router routed all trunks but one on the signal layers anyway and
+also took 17 signal nets above Metal5 (orkney run 27), so the clock layers
+were brought down to the signal layers' range.
 
 4.5 Tap report
 --------------

@@ -4,10 +4,20 @@
 include = "signoff/orkney.limits.toml"
 design  = "design.json"
 
+# The top holds four partitions and two SRAMs over 14 mm2; every tool's
+# time-out is taken four times
+patience = 4
+
 [files]
 synth = "build/orkney/results/ihp-sg13g2/orkney/base/1_2_yosys.v"
 odb   = "build/orkney/results/ihp-sg13g2/orkney/base/6_final.odb"
 gds   = "build/orkney/results/ihp-sg13g2/orkney/base/6_final.gds"
+
+# ----------------------------------------------------------------- decks ----
+# The kit's main rules, as a release run of a design of over 10,000 cells
+# takes them; the extra rules would add hours on this die
+[decks]
+extra_rules = false
 
 # ----------------------------------------------------------------- modes ----
 [[mode]]

@@ -10,6 +10,7 @@
 set block   [ord::get_db_block]
 set diode   [[ord::get_db] findMaster sg13g2_antennanp]
 set count   0
+set hops    0
 
 proc add_diode {block diode net x y name} {
   set inst [odb::dbInst_create $block $diode $name]
@@ -28,6 +29,22 @@ foreach partition [$block getInsts] {
       continue
     }
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+
+    # A hop from one partition to the next crosses only its 40 um channel,
+    # too short to need a diode, and a diode at such a pin has no legal
+    # site nearer than the north margin or the south band, since the
+    # channels take no cell: in run 27 the router took those nets up the
+    # channel and along the margin to their diodes, and beyond Metal5.
+    set top_side 0
+    foreach other [$net getITerms] {
+      if {![[[$other getInst] getMaster] isBlock]} {
+        set top_side 1
+      }
+    }
+    if {!$top_side} {
+      incr hops
       continue
     }
 
@@ -51,7 +68,7 @@ foreach partition [$block getInsts] {
     }
   }
 }
-puts "antennas: $count diodes at partition pins"
+puts "antennas: $count diodes at partition pins, none on $hops partition-to-partition hops"
 
 # Diodes join the supplies, then find legal sites beside their pins
 global_connect

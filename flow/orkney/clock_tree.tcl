@@ -758,11 +758,10 @@ global_connect
 unset_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------- trunk layers ----
-# The trunk's nets drive only buffers, so the global router takes them as
-# non-leaf clock nets and gives them the clock layers up to TopMetal2.
-# Leaf nets keep the signal layers, up to Metal5.
-set bottom_layer [[[[ord::get_db] getTech] findRoutingLayer [$block getMinRoutingLayer]] getName]
-set_routing_layers -clock $bottom_layer-TopMetal2
+# Clock nets keep the signal layers, up to Metal5 (fastroute.tcl). Given
+# TopMetal1 and TopMetal2 for the trunks, the global router also routed 17
+# signal nets on them (run 27), and chose Metal2 to Metal5 for all trunks
+# but one.
 
 utl::info FLW 928 [format "H-tree: centre %.2f um, level 1 %.2f um in %d segments, level 2 %.2f um in %d segments" \
   $centre_x $level1 $level1_repeats $level2 $level2_repeats]

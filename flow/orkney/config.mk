@@ -64,11 +64,5 @@ export CTS_ARGS            = -clk_nets {clock_chain_west clock_chain_east clock_
                              -distance_between_buffers 200
 
 # -------------------------------------------------------------- routing ----
-# The clock trunks run on TopMetal1 and TopMetal2 (clock_tree.tcl), so the
-# detailed router works up to TopMetal2; signal nets keep the global
-# router's guides at or below Metal5 (MAX_ROUTING_LAYER). The other
-# arguments are the flow's defaults, which this setting replaces.
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer Metal2 -top_routing_layer TopMetal2 \
-                             -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 export FASTROUTE_TCL       = $(FLOW_DIR)/orkney/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/orkney/antennas.tcl
