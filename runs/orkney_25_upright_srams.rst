@@ -1,10 +1,10 @@
 .. ============================================================================
-.. orkney_25_upright_srams.rst orkney runs 25 and 26, placement to routing
+.. orkney_25_upright_srams.rst orkney runs 25 to 29, placement to GDS
 .. ============================================================================
 
-==========================================================
-orkney runs 25 and 26: SRAMs against the west edge, gates
-==========================================================
+=============================================================
+orkney runs 25 to 29: SRAMs against the west edge, to the GDS
+=============================================================
 
 Every figure here before detailed routing rests on placement parasitics and
 on the partition's timing views, so all are estimates. Timing figures come
@@ -172,3 +172,79 @@ Run    Change                                          Result
                                                        4.213 ns; CTS WNS -0.031
                                                        ns, hold met; GRT 0
 =====  ==============================================  ========================
+
+Run 26's route
+==============
+
+The global-route stage's repair inserted 530 repeaters for slew, some over
+the partitions, and its bare legalization could not move them to the band
+or the margin within its default reach of 100 rows:
+
+.. code-block:: text
+
+   Total Placement Failures:        388
+   [ERROR DPL-0036] Detailed placement failed.
+
+Its later calls now get the placement stage's reach. Detailed routing then
+stopped on the first guide above Metal5:
+
+.. code-block:: text
+
+   [ERROR DRT-0155] Guide in net net17122 uses layer TopMetal1 (12) that is
+   outside the allowed routing range [Metal2 (4), Metal5 (10)]
+
+Run 27: diodes and layers
+=========================
+
+net17122 is a repeater stage of a signal net from the east region along
+the north margin. Of the 93 nets whose guides used TopMetal1 or TopMetal2,
+92 were signal nets, and most were partition-to-partition hops
+(``px_data``, ``px_tag``): their antenna diodes, placed at the partition
+pins, had found legal sites only in the north margin or the south band,
+since the channels take no cell, and the router took each hop up its
+channel and along the margin to its diode. The hops cross only their
+40 um channel, so they now get no diode (936 hops; 551 diodes stay on nets
+with a top cell), and the wire fell from 3.39 m to 3.01 m. Seventeen
+signal nets still had guides above Metal5 while clock nets were given
+TopMetal1 and TopMetal2, on which the router had put only one trunk net, so
+clock nets now keep the signal layers as well.
+
+Run 28: the first routed top
+============================
+
+Global routing: no overflow and no guide above Metal5. Detailed routing
+took 23 minutes on 8 threads and ended clean, with the antenna repair's
+5 diodes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4597.     (first iteration)
+   [INFO DRT-0199]   Number of violations = 0.        (before antenna repair)
+   [INFO GRT-0015] Inserted 5 diodes.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The flow's final report then stopped in check_power_grid:
+
+.. code-block:: text
+
+   [WARNING PSM-0038] Unconnected shape on net VDD at (6216.200um, 1059.820um)
+                      - (7881.600um, 1063.820um), layer: TopMetal2.
+   [WARNING PSM-0039] Unconnected instance u_march0/VDD at location (1726.660um, 859.991um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The partitions' grid drew TopMetal2 straps of its own over each partition,
+between its first and last TopMetal1 pin and 20 um off the core's straps,
+which the core grid cut at every partition: each partition's straps were
+an island, joined to its pins but not to the top's supply pins. The
+partition grid now draws no strap, the core's TopMetal2 straps run the
+die's whole width, and the partition grid joins them to its pins (1,800
+vias a net on each partition, in a trial of the floorplan stage). The
+floorplan check now holds each partition to a strap of each supply net
+that runs across it with vias to its pins; on run 25's database it fails:
+
+.. code-block:: text
+
+   FAIL  TopMetal2 straps run across every partition, joined to its pins:
+         {u_march0/VDD (0 straps across, 1755 vias)} {u_march0/VSS (0 straps
+         across, 1840 vias)} ...

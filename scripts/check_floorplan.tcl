@@ -363,6 +363,45 @@ if {$level eq "orkney"} {
     }
   }
   verdict "no top TopMetal1 over a partition" [expr {![llength $over]}] [lsort -unique $over]
+
+  # Each partition hangs on the top's TopMetal2 straps: for each supply
+  # net, a strap that runs on past both of its edges, with vias to its
+  # TopMetal1 pins inside it. Straps that stopped at a partition's edges
+  # left its grid an island (orkney run 28).
+  set islands {}
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    foreach net_name {VDD VSS} {
+      set net [$block findNet $net_name]
+      set across 0
+      set vias 0
+      if {$net ne "NULL"} {
+        foreach swire [$net getSWires] {
+          foreach shape [$swire getWires] {
+            set inside [expr {[$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]}]
+            if {[$shape isVia]} {
+              set via [$shape getBlockVia]
+              if {$via eq "NULL"} {
+                set via [$shape getTechVia]
+              }
+              if {[[$via getTopLayer] getName] eq "TopMetal2" && $inside &&
+                  [$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax]} {
+                incr vias
+              }
+            } elseif {[[$shape getTechLayer] getName] eq "TopMetal2" && $inside &&
+                      [$shape xMin] < [$box xMin] && [$shape xMax] > [$box xMax]} {
+              incr across
+            }
+          }
+        }
+      }
+      if {!$across || !$vias} {
+        lappend islands "[$inst getName]/$net_name ($across straps across, $vias vias)"
+      }
+    }
+  }
+  verdict "TopMetal2 straps run across every partition, joined to its pins" \
+    [expr {![llength $islands]}] $islands
 }
 
 # ---------------------------------------------------------- scan chains ----

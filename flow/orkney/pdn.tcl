@@ -22,9 +22,10 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ------------------------------------------------------------ partitions ----
-# Over a partition only TopMetal2 runs, joined to its TopMetal1 pins
+# Over a partition only TopMetal2 runs, joined to its TopMetal1 pins. The
+# partition grid draws no straps of its own: the core's TopMetal2 straps
+# run on over it, so that each partition hangs on the top's supply pins.
 define_pdn_grid -name partitions -macro -cells march -grid_over_boundary
-add_pdn_stripe -grid partitions -layer TopMetal2 -width 4.00 -pitch 40.00 -offset 10.0
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # ------------------------------------------------------- staging SRAMs ----
