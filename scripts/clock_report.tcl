@@ -97,6 +97,9 @@ proc session {level corner stage extracted} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement
   }
+  # Timing is updated before any property is read: on the routed top with
+  # its SPEF, reading a pin's arrival first crashed the session (signal 11)
+  report_worst_slack -max
 
   if {$level eq "orkney"} {
     set names [lmap cell [get_cells -filter "ref_name == march"] {get_full_name $cell}]

@@ -75,7 +75,19 @@ what   = "constant_output"
 names  = ["m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
 reason = "a burst is at most eight beats, so ARLEN never exceeds 7"
 
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register port answers OKAY (00) or SLVERR (10) only, so bit 0 of a response is always 0"
+
 # ------------------------------------------------------------- crossings ----
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["scan_in"]
+to     = ["u_march*.scan_in"]
+reason = "the partitions' scan inputs carry data only in shift mode; in func mode scan_en is 0 and every scan flop inside a partition takes its functional input, which the partition's timing view cannot show"
+
 [[crossing]]
 scheme = "other"
 modes  = ["shift"]

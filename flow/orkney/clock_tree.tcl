@@ -617,6 +617,61 @@ proc ::clock_tree_synthesis {args} {
   utl::info FLW 932 "clock tree built by clock_tree.tcl, not rebuilt"
 }
 
+# The tree builder leaves a root buffer driving 16 or 32 leaf buffers on
+# some branches (18 nets in run 29), over the kit's fanout limit of 8. Each
+# such net's loads are split, in order along the row, into groups of at
+# most 8 behind a buffer of their own, until the net drives 8 or fewer.
+proc split_fanout {block master net limit} {
+  set driver [$net getFirstOutput]
+  set added 0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      return $added
+    }
+    set loads  [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size   [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 0]
+        incr sum_y [lindex $load 1]
+      }
+      set name "[$net getName]_split_[incr ::split_count]"
+      set inst [place_buffer $block $master $name [microns [expr {$sum_x / [llength $group]}]] \
+                  [microns [expr {$sum_y / [llength $group]}]] 1]
+      set out  [new_net $block $name]
+      foreach load $group {
+        [lindex $load 2] connect $out
+      }
+      receive $inst $net
+      drive   $inst $out
+      incr added
+    }
+  }
+}
+set ::split_count 0
+set split_nets  0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  if {[llength [$net getITerms]] - 1 > 8} {
+    split_fanout $block $buffer $net 8
+    incr split_nets
+  }
+}
+utl::info FLW 944 "clock_tree.tcl: $split_nets clock nets over a fanout of 8 split with $::split_count buffers"
+
 # Each SRAM's clock pins join the trunk of its side's branch just ahead
 # of the branch head, where the delay stages that balance the branch do
 # not reach them, so that the SRAM is clocked about 1 ns before the
@@ -766,3 +821,16 @@ unset_propagated_clock [all_clocks]
 utl::info FLW 928 [format "H-tree: centre %.2f um, level 1 %.2f um in %d segments, level 2 %.2f um in %d segments" \
   $centre_x $level1 $level1_repeats $level2 $level2_repeats]
 utl::info FLW 929 [format "Taps at %s um" [join [lmap x $tap_x {format %.2f $x}] ", "]]
+
+# ------------------------------------------------------------------ names ----
+# Each buffer above took its net's name. A Verilog netlist cannot hold a
+# cell and a wire of one name (Yosys stops on the written netlist), so the
+# buffers take a suffix.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename "[$inst getName]_buf"
+    incr renamed
+  }
+}
+utl::info FLW 943 "clock_tree.tcl: $renamed buffers renamed apart from their nets"

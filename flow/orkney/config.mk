@@ -21,6 +21,8 @@ export ADDITIONAL_LEFS    += $(MARCH_VIEWS)/march.lef
 export ADDITIONAL_SLOW_LIBS = $(MARCH_VIEWS)/march_slow.lib
 export ADDITIONAL_FAST_LIBS = $(MARCH_VIEWS)/march_fast.lib
 export ADDITIONAL_TYP_LIBS  = $(MARCH_VIEWS)/march_typ.lib
+# The top's GDS takes the routed partition's layout into its march cells
+export ADDITIONAL_GDS     += $(MARCH_VIEWS)/6_final.gds
 
 # ------------------------------------------------------------ floorplan ----
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/orkney/floorplan.tcl
