@@ -96,8 +96,8 @@ named by their ``+test`` argument, and own scripts by their make target.
      - medium
      - Partition port budgets sized for that hop, and the top's chain-end
        registers hang on the branch of the partition they face.
-     - ``make checks`` (flat timing of the routed design); not run yet, since
-       the top is not routed
+     - ``make checks`` (flat timing of the routed design): all 18 hops meet
+       setup and hold in both modes at both corners (orkney run 30)
    * - 10
      - A window row that starts 16 bytes before a 4 KB boundary crosses it in
        one burst.
@@ -110,8 +110,8 @@ named by their ``+test`` argument, and own scripts by their make target.
      - low
      - Both figures are used in the hold-buffer budget.
      - ``make checks`` (hold-buffer share): 8.40% of the routed partition's
-       cell area, 103 hold buffers on SRAM data inputs; the top waits for its
-       route
+       cell area, 103 hold buffers on SRAM data inputs; 6.29% of the routed
+       top's, none on its staging SRAMs' inputs (orkney run 30)
    * - 12
      - About 5,000 scan flops already need 0.32 mm2, so the planned 0.36 mm2
        of partition cells was too small for a 52% outline.

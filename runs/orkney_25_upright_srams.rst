@@ -1,9 +1,9 @@
 .. ============================================================================
-.. orkney_25_upright_srams.rst orkney runs 25 to 29, placement to GDS
+.. orkney_25_upright_srams.rst orkney runs 25 to 30, placement to GDS
 .. ============================================================================
 
 =============================================================
-orkney runs 25 to 29: SRAMs against the west edge, to the GDS
+orkney runs 25 to 30: SRAMs against the west edge, to the GDS
 =============================================================
 
 Every figure here before detailed routing rests on placement parasitics and
@@ -248,3 +248,76 @@ that runs across it with vias to its pins; on run 25's database it fails:
    FAIL  TopMetal2 straps run across every partition, joined to its pins:
          {u_march0/VDD (0 straps across, 1755 vias)} {u_march0/VSS (0 straps
          across, 1840 vias)} ...
+
+Run 29: the grid joined
+=======================
+
+Run 29 rebuilt the top from its floorplan with the core's straps across
+the partitions. Placement and routing repeated run 28's figures (placed
+worst setup +0.155 ns; global route without overflow, 3.01 m of wire;
+detailed routing clean). The final report's grid check passed, and the
+flow's GDS step then stopped because the top's GDS had no layout for the
+``march`` cells (the routed partition's GDS is now among the top's GDS
+inputs):
+
+.. code-block:: text
+
+   [INFO PSM-0040] All shapes on net VSS are connected.
+   [ERROR] LEF Cell 'march' has no matching GDS/OAS cell. Cell will be empty.
+
+A first sign-off run on this layout stopped its netlist checks (rtl,
+structure, crossings, equiv, gatesim, power, ir) in Yosys:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\clock_centre' because a signal with the same name
+   was already created
+
+The clock tree script gave each buffer its net's name (953 pairs), which a
+Verilog netlist cannot hold; it now renames them. The same run found 18
+tree nets over the fanout limit of 8 (the tree builder's root buffers drove
+16 or 32 leaf buffers); the script now splits them. Its slack check passed
+in both modes at all corners, and its DRC and LVS passed.
+
+Run 30: sign-off
+================
+
+Run 30 rebuilt the top from its clock tree (989 buffers renamed, 18 nets
+split). Global routing: no overflow, 3.02 m; detailed routing: 14,678
+markers in the first pass, none after the antenna repair's one diode; the
+grid check passed (0.07% drop in the flow's estimate). Its sign-off figures
+are in runs/signoff.csv and the table below; the project's own checks on
+it, each run from the repository's scripts on run 30's databases:
+
+==============================  ===============================  ==========
+Check                           Figure                           Result
+==============================  ===============================  ==========
+tap spread (extracted)          87 ps slow, 57 ps fast           pass
+insertion delay                 4.699 ns slow, 2.165 ns fast     pass
+skew, all flops of both levels  1.510 ns slow, 0.714 ns fast     miss
+flat timing, 18 hops            met in both modes, both corners  pass
+flat timing, whole design       setup -0.332 ns func slow (in    miss
+                                u_march3's pixel hop); hold
+                                -0.067 ns func and shift fast at
+                                ``pose_ready``
+hold-buffer share               6.29% top, 8.40% partition       pass
+utilization, channels           channels 39.8 um; the gap        miss
+                                between the SRAMs 40.3 um
+routing layers                  no signal above Metal5; 15       miss
+                                signal nets over a partition's
+                                top 3 um, which its abstract
+                                leaves unobstructed
+four-state reset simulation     every control output known       pass
+scan shift simulation           partition chain list out of      miss
+                                date (see below)
+==============================  ===============================  ==========
+
+At the slow corner the top's registers arrive from 3.190 to 4.235 ns and
+the partitions' from 4.057 to 4.699 ns: routed, the tree is faster than the
+placement estimate that balanced it (4.0 to 4.9 ns for the top's
+registers), so the top now runs 0.5 to 0.9 ns ahead of the partitions.
+The scan shift simulation failed in the chain trace of the partition: its
+results folder holds a chain list from a later partial run of its
+placement stage (04:57, at another thread count), which differs from the
+chains of its routed netlist (01:53) by one flop in each chain; the
+simulation itself did not run.
