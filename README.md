@@ -12,7 +12,7 @@ The design has one top level (`orkney`), four placements of the hardened
 
 **Status: not signed off.** Both levels carry scan (20 chains) and clock
 gates and are routed to GDS, and each has a whole sign-off run on record
-(runs/signoff.csv). The `march` partition reads OPEN: every check passes but
+(runs/signoff.csv); both read OPEN. The `march` partition reads OPEN: every check passes but
 setup, by 0.368 ns on the pixel hop's path across it, and slew, on 9 pins.
 The top (orkney run 30) routes with no DRC marker and no antenna violation
 and meets setup and hold in both modes at both corners by its timing views;
@@ -66,9 +66,9 @@ estimates.
 | Four-state reset simulation | no unknown control output | pass | `scripts/reset_xprop.sh`, orkney run 30 |
 | Scan shift simulation, top | every chain | not run: partition chain list out of date, **miss** | `scripts/scan_shift.sh`, orkney run 30 |
 | Reset crossings | synchronized release | clock divider released by raw resets, **miss** | sign-off crossings, orkney run 30 |
-| Top setup, hold by the partition's views, both modes, all corners | 0 ns | setup +0.907 ns, hold +0.042 ns | sign-off, orkney run 30 (trial run, not recorded) |
-| Top power, workload; static IR drop | 1.0% (top share) | 11.73 mW (the partitions only by their views, an estimate); 0.042% (0.50 mV) | sign-off, orkney run 30 (trial run) |
-| Top LVS, DRC | clean | LVS passes but for the partition's own sign-off, which was rerunning beside it; DRC stopped, its KLayout process killed (-9) while the partition's DRC ran beside it; not yet rerun | sign-off, orkney run 30 (trial run) |
+| Top setup, hold by the partition's views, both modes, all corners | 0 ns | setup +0.907 ns, hold +0.042 ns | sign-off, orkney run 30 |
+| Top power, workload; static IR drop | 1.0% (top share) | 221.8 mW with each partition at its own run's 52.5 mW; IR 0.042% (0.50 mV) | sign-off, orkney run 30 |
+| Top DRC, LVS, equivalence, RTL match, gatesim, grid, antennas | clean | all pass; whole run reads OPEN (crossings, slew, and levels through the partition's OPEN) | sign-off, orkney run 30, runs/signoff.csv |
 
 The partition's setup miss is the pixel hop's path from its west receiver
 across the partition to its east output register (runs/march_07_routed.rst).
