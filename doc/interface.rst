@@ -274,5 +274,6 @@ running.
 --------
 
 With both resets asserted the divider also clears, and ``clk_lite_out`` stops
-low. The divider restarts at the first ``clk`` edge after the later release, so
-the first rising edge of ``clk_lite_out`` is the second ``clk`` edge after it.
+low. The divider's release passes a 2-stage synchronizer on ``clk``, so the
+divider restarts at the third ``clk`` edge after the later release, and the
+first rising edge of ``clk_lite_out`` is the fourth ``clk`` edge after it.

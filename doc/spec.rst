@@ -555,7 +555,8 @@ last beat taken, from which the frame end follows a cycle later.
 the memory fabric. ``lite_rst_n`` resets the register domain alone. Their effects
 and minimum lengths are given in the interface document (section 6). The
 ``clk_lite`` divider is cleared only while both resets are asserted, so the
-register clock keeps running through either reset alone.
+register clock keeps running through either reset alone. Its release passes a
+2-stage synchronizer on ``clk``.
 
 ``lite_rst_n`` is synchronized to ``clk`` before it acts. The core stops copying
 frame constants first, and the register block is cleared two cycles later, so a

@@ -268,7 +268,7 @@ module orkney_tb;
   realtime      lite_rise_time;
   bit           lite_at_last_edge;
   bit           both_reset_at_edge;
-  bit           both_reset_before;
+  int           edges_after_both;
   bit           both_reset_sampled;
   bit           test_mode_at_edge;
   bit           test_mode_sampled;
@@ -293,8 +293,11 @@ module orkney_tb;
     bit lite_now;
 
     lite_now           = (lite_rise_time == clk_rise_time);
-    both_reset_before  = both_reset_at_edge;
     both_reset_at_edge = both_reset_sampled;
+    if (both_reset_at_edge)
+      edges_after_both = 0;
+    else if (edges_after_both < 8)
+      edges_after_both++;
     test_mode_at_edge  = test_mode_sampled;
     if (checks_on) begin
       if (test_mode_at_edge) begin
@@ -303,9 +306,9 @@ module orkney_tb;
       end else if (both_reset_at_edge) begin
         if (lite_now || clk_lite_out)
           fail("clk_lite_out runs while both resets are asserted");
-      end else if (both_reset_before) begin
+      end else if (edges_after_both <= 3) begin
         if (lite_now)
-          fail("clk_lite_out rises at the first clk edge after both resets");
+          fail("clk_lite_out rises within three clk edges after both resets");
       end else if (lite_now == lite_at_last_edge) begin
         fail("clk_lite_out does not rise on every second clk edge");
       end
@@ -317,7 +320,7 @@ module orkney_tb;
     cycle++;
     both_reset_sampled = !rst_n && !lite_rst_n;
     test_mode_sampled  = test_mode;
-    lite_edge_next     = !lite_at_last_edge && !both_reset_sampled;
+    lite_edge_next     = !lite_at_last_edge && !both_reset_sampled && (edges_after_both >= 3);
 
     // Status events seen at the ports
     if (u_pixel.frames_done != seen_frames_done) begin
@@ -631,7 +634,7 @@ module orkney_tb;
     lite_rise_time     = -2.0;
     lite_at_last_edge  = 1'b0;
     both_reset_at_edge = 1'b1;
-    both_reset_before  = 1'b1;
+    edges_after_both   = 0;
     both_reset_sampled = 1'b1;
     test_mode_at_edge  = 1'b0;
     test_mode_sampled  = 1'b0;

@@ -90,14 +90,25 @@ module march_pixel_hop (
                     & ~end_valid;
 
   // A partition retires at most 2 x 1,280 x 1,024 steps in a frame, which
-  // fits in 22 bits.
-  assign upstream_data = (head_kind == KIND_TOKEN) ? {head_data[63:32], head_data[31:0] + {10'd0, steps_q}} : head_data;
+  // fits in 22 bits. The token's sum is registered: the receiver's read
+  // mux, a 32-bit add and the 1.7 mm run to the east output register did
+  // not fit in one cycle (partition sign-off, setup at the slow corner).
+  // token_sum_ok_q marks a sum taken from the head that still stands, so a
+  // token leaves at least one cycle after it reaches the head, once a
+  // frame. The step count cannot move under it: a step belongs to a column
+  // that stays open until its column-end record has left, and token_free
+  // needs every column closed and the end queue empty.
+  logic [31:0] token_sum_q;
+  logic        token_sum_ok_q;
+
+  assign upstream_data = (head_kind == KIND_TOKEN) ? {head_data[63:32], token_sum_q} : head_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_seen_q    <= 1'b0;
       columns_open_q <= 12'd0;
       steps_q        <= 22'd0;
+      token_sum_ok_q <= 1'b0;
     end else begin
       if (token_sent) begin
         mark_seen_q <= 1'b0;
@@ -116,6 +127,14 @@ module march_pixel_hop (
       end else if (fill_valid) begin
         steps_q <= steps_q + 22'd1;
       end
+
+      token_sum_ok_q <= head_valid & ~upstream_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_valid) begin
+      token_sum_q <= head_data[31:0] + {10'd0, steps_q};
     end
   end
 
@@ -133,7 +152,7 @@ module march_pixel_hop (
   logic       granted;
   logic       launch;
 
-  assign request[SOURCE_UPSTREAM] = head_valid & ((head_kind != KIND_TOKEN) | token_free);
+  assign request[SOURCE_UPSTREAM] = head_valid & ((head_kind != KIND_TOKEN) | (token_free & token_sum_ok_q));
   assign request[SOURCE_BEAT]     = beat_valid;
   assign request[SOURCE_RUN]      = run_valid;
   assign request[SOURCE_END]      = end_valid;

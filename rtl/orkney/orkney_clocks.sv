@@ -24,8 +24,15 @@ module orkney_clocks (
   logic divider_q;
 
   // The divider keeps running through either reset alone, so that the other
-  // domain keeps its clock.
-  assign divider_rst_n = rst_n | lite_rst_n;
+  // domain keeps its clock. Its release is synchronized to clk (top sign-off,
+  // reset crossings). The two stages delay the divider's start by an even
+  // number of clk cycles, so its phase against the release stays as it was.
+  reset_sync u_divider_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n | lite_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (divider_rst_n)
+  );
 
   always_ff @(posedge clk or negedge divider_rst_n) begin
     if (!divider_rst_n) begin
