@@ -58,7 +58,7 @@ $(BUILD)/%/flow.sdc: constraints/%/flow.sdc constraints/%/interface.sdc
 FLOW_COMMON    := flow/settings.mk flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl \
                   flow/place_repair.tcl flow/post_cts.tcl flow/synth.tcl flow/scan_swap.tcl \
                   flow/scan_stitch.tcl
-MARCH_SETTINGS := $(FLOW_COMMON) $(addprefix flow/march/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl) \
+MARCH_SETTINGS := $(FLOW_COMMON) $(addprefix flow/march/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl balance_gates.tcl) \
                   $(BUILD)/march/flow.sdc
 
 synth-march: $(BUILD)/march/flow.sdc
@@ -100,7 +100,8 @@ else
 MARCH_VIEWS_FROM  := place-march
 MARCH_VIEWS_STAMP := $(STAMPS)/march.place
 endif
-MARCH_VIEW_FILES  := $(addprefix $(call results,march)/,march.lef march_slow.lib march_typ.lib march_fast.lib)
+MARCH_VIEW_FILES  := $(addprefix $(call results,march)/,march.lef march_slow.lib march_typ.lib march_fast.lib \
+                       march_clock_slow.txt march_clock_typ.txt march_clock_fast.txt)
 
 views-march: $(MARCH_VIEWS_FROM)
 	$(STAGE) $(STAMPS)/march.views $(MARCH_VIEWS_STAMP) flow/march/abstract.tcl -- \

@@ -244,21 +244,45 @@ channels or the north margin, and the script then warns.
 
 The tree builder balances each net on its own, and a macro's insertion
 delay only against registers on the same net, so the script runs it on the
-branch heads itself and then balances the branches against the partitions.
-Delay stages (``sg13g2_buf_2``) are added ahead of each head until each
-group's mean register arrival meets the target, at the slow corner with
-placement parasitics. The target is the partitions' register arrival, or
-the latest branch's where that is later, up to 4.5 ns, which leaves the
+branch heads itself and then balances the branches against the partitions,
+at the slow corner with placement parasitics. The clock wires take 1.2 ohm
+and 0.12 fF a micron there, calibrated to the routed layout: with the
+platform's clock values (2.49 ohm and 0.145 fF) the top's registers read
+0.57 ns later on average than with extracted parasitics and the taps
+0.30 ns later, so the routed top ran 0.5 to 0.9 ns ahead of the partitions
+(orkney run 30); with the calibrated values its register groups read 0.09 ns
+later on average (-0.07 to +0.27 ns) and the taps 0.02 ns.
+
+A branch's group is the registers below its head; a clock gate on the
+branch stands for the registers behind it, which arrive a gate and a tree
+later than its clock pin. The target is the partitions' register arrival,
+or the latest group's where that is later, up to 4.5 ns, which leaves the
 insertion delay's limit of 5.1 ns room for the spread inside a branch. A
 group that arrives later than the target is left as it is and reported. A
-partition register
-counts as its tap's arrival plus the mean of the minimum and maximum clock
-tree path of the partition's slow timing view, so the balance follows the
-partition views that the flow reads. Stages ahead of the stem move the four
-taps and the chain branches together; the top's own branches hang on the
-root, ahead of them. The flow's own call of the tree builder then only reports,
-because a second call in one session stops in buffer characterization
-(CTS-0065).
+partition register counts as its tap's arrival plus the mean arrival of the
+partition's registers from its ``clk`` pin, which the session that writes
+the partition's slow view writes beside it; the view's own clock tree
+paths span the earliest and the latest clock pin, the SRAMs' included.
+
+Delay stages (``sg13g2_buf_2``) ahead of the stem move the four taps and
+the chain branches together; the top's own branches hang on the root, ahead
+of them. The branch heads are then balanced together, in rounds of timing:
+one stage ahead of each group short of the target, then in each round as
+many more as its shortfall asks, by the delay that its stages gave it so
+far, until no group asks for more. Last, the registers that still lie more
+than 0.15 ns ahead of the target, such as those beside the gates on a
+gate's output, get stages of their own: ahead of their net's buffer where
+they are its only loads, else on a net split from it. The flow's own call
+of the tree builder then only reports, because a second call in one
+session stops in buffer characterization (CTS-0065).
+
+Inside the partition the tree builder balances each gated net on its own,
+which left the registers behind its 160 clock gates from 2.63 to 3.18 ns at
+the slow corner (march run 7). After the tree, each gate's registers form a
+group, and the registers on no gate another, and every group ahead of the
+latest one gets delay stages at its gate's clock pin, or at the leaf
+buffers of the free registers, in three rounds of timing
+(``flow/march/balance_gates.tcl``).
 
 4.4 Routing layers
 ------------------

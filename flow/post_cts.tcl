@@ -2,6 +2,13 @@
 # post_cts.tcl                Port budgets on the built tree, then repair
 # ============================================================================
 
+# A level may move parts of its tree first (the partition's gated
+# branches, flow/march/balance_gates.tcl), ahead of the budgets below.
+set balance $::env(FLOW_DIR)/$::env(DESIGN_NAME)/balance_gates.tcl
+if {[file exists $balance]} {
+  source $balance
+}
+
 # The budgets count from the registers' mean clock arrival, which exists
 # only once the tree is built, so the constraints are read again here.
 set ::clock_tree_built 1

@@ -65,7 +65,7 @@ export POST_CTS_TCL        = $(FLOW_DIR)/post_cts.tcl
 # partition, so repair keeps that much in hand.
 export SETUP_SLACK_MARGIN  = 0.05
 export HOLD_SLACK_MARGIN   = 0.15
-export SLEW_MARGIN         = 20
+export SLEW_MARGIN         = 40
 export CAP_MARGIN          = 20
 
 # -------------------------------------------------------------- top plan ----

@@ -692,25 +692,40 @@ foreach pin $macro_pins {
   }
 }
 
+# The balance is judged on placement parasitics with the clock wires'
+# resistance and capacitance calibrated to the routed layout. With the
+# platform's clock values (2.49 ohm and 0.145 fF a micron) the top's
+# registers read 0.57 ns later on average than routed and extracted, and
+# the taps 0.30 ns later, so the routed top ran 0.5 to 0.9 ns ahead of the
+# partitions (orkney run 30). With 1.2 ohm and 0.12 fF the registers' groups
+# read 0.09 ns later on average (-0.07 to +0.27 ns) and the taps 0.02 ns.
+set_wire_rc -clock -resistance 1.2e-3 -capacitance 1.2e-4
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The partition's insertion delay is the clock tree path of its view
+# The partition's registers arrive at their mean arrival from its clk pin,
+# which the views' session writes beside the slow view. The view's own
+# clock tree paths span the earliest and the latest clock pin, the SRAMs'
+# included, and their mean lay 0.12 ns ahead of the registers' mean
+# (march run 7).
 proc insertion_delay {} {
   foreach file $::env(LIB_FILES) {
-    set handle [open $file]
-    set text   [read $handle]
-    close $handle
-    if {![regexp {library\s*\(\s*"?march_} $text]} {
+    if {[file tail $file] ne "march_slow.lib"} {
       continue
     }
-    set pin [string range $text [string first {pin("clk")} $text] end]
-    if {[regexp {min_clock_tree_path.*?cell_rise.*?values\("([0-9.]+)"\).*?max_clock_tree_path.*?cell_rise.*?values\("([0-9.]+)"\)} \
-           $pin -> early late]} {
-      return [expr {($early + $late) / 2}]
+    set path [file join [file dirname $file] march_clock_slow.txt]
+    if {![file readable $path]} {
+      utl::error FLW 930 "clock_tree.tcl: $path is missing"
     }
+    set handle [open $path]
+    set text   [read $handle]
+    close $handle
+    if {![regexp -line {^mean ([0-9.]+)$} $text -> mean]} {
+      utl::error FLW 930 "clock_tree.tcl: no mean arrival in $path"
+    }
+    return $mean
   }
-  utl::error FLW 930 "clock_tree.tcl: no march view with a clock tree path in LIB_FILES"
+  utl::error FLW 930 "clock_tree.tcl: no march_slow.lib in LIB_FILES"
 }
 
 proc arrival {iterm} {
@@ -719,6 +734,9 @@ proc arrival {iterm} {
 }
 
 proc mean_arrival {iterms} {
+  if {![llength $iterms]} {
+    return 0.0
+  }
   set sum 0.0
   foreach iterm $iterms {
     set sum [expr {$sum + [arrival $iterm]}]
@@ -736,6 +754,44 @@ proc partition_arrival {tap_pins insertion} {
   return [expr {[mean_arrival $tap_pins] + $insertion}]
 }
 
+# A branch's mean counts the registers below it: a clock gate on the
+# branch (the register clock's gate carries gates of its own) stands for
+# the registers behind it, which arrive a gate and a tree later than its
+# clock pin.
+proc registers_below {iterms} {
+  set found {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_*lgcp_1 [[$inst getMaster] getName]]} {
+      lappend found $iterm
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set pending [list $net]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[[$load getMTerm] getIoType] ne "INPUT"} {
+          continue
+        }
+        set master [[$load getInst] getMaster]
+        if {[string match sg13g2_*lgcp_1 [$master getName]]} {
+          lappend pending [[[$load getInst] findITerm GCLK] getNet]
+        } elseif {[$master isSequential]} {
+          lappend found $load
+        } elseif {[[$load getInst] findITerm X] ne "NULL"} {
+          lappend pending [[[$load getInst] findITerm X] getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # The partitions' registers set the target, or the latest branch where it
 # is later, up to a cap that leaves the insertion delay's limit of 5.1 ns
 # room for the spread inside a branch. The stem's delay then moves the
@@ -746,11 +802,11 @@ set target_cap 4.5
 set target [partition_arrival $tap_pins $insertion]
 set latest $target
 dict for {name iterms} $branches {
-  set latest [expr {max($latest, [mean_arrival $iterms])}]
+  set latest [expr {max($latest, [mean_arrival [registers_below $iterms]])}]
 }
 set target [expr {max($target, min($latest, $target_cap))}]
 dict for {name iterms} $branches {
-  set late [mean_arrival $iterms]
+  set late [mean_arrival [registers_below $iterms]]
   if {$late > $target + 0.05} {
     utl::warn FLW 939 [format "clock_tree.tcl: branch %s arrives at %.3f ns, after the target of %.3f ns" \
       $name $late $target]
@@ -801,13 +857,143 @@ lassign [balance $block $delay_buffer [$centre findITerm A] clock_stem \
 utl::info FLW 931 [format "%-18s mean arrival %.3f ns, %.3f ns with %d delay stages" \
   partitions $start [partition_arrival $tap_pins $insertion] $count]
 
-dict for {name iterms} $branches {
-  set head [$block findInst $name]
-  lassign [balance $block $delay_buffer [$head findITerm A] $name \
-             [list mean_arrival $iterms] $target] start count
-  utl::info FLW 931 [format "%-18s mean arrival %.3f ns, %.3f ns with %d delay stages, %d sinks" \
-    $name $start [mean_arrival $iterms] $count [llength $iterms]]
+# Groups of registers are balanced together, in rounds of timing: one
+# stage ahead of each group short of the target, then in each round as
+# many more as its shortfall asks, by the delay that its stages gave it
+# so far, until no group asks for more. One branch at a time took about
+# ten minutes for 140 branches; one round for the rest left branches up to
+# 0.38 ns short, since the first stage of a chain gives more delay than
+# the next ones. Each entry is {name pin registers stages}: the stages
+# already placed ahead of the pin, whose delay is in the start.
+proc converge {block master entries target} {
+  set state {}
+  foreach entry $entries {
+    lassign $entry name pin registers stages
+    set start [mean_arrival $registers]
+    if {!$stages && $target - $start >= 0.05} {
+      add_stage $block $master $pin ${name}_delay_[incr stages]
+      lappend state [list $name $pin $registers $stages $start 1 0.1]
+    } elseif {$stages} {
+      lappend state [list $name $pin $registers $stages $start 0 0.1]
+    } else {
+      lappend state [list $name $pin $registers 0 $start 0 0.1]
+    }
+  }
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set next {}
+    set placed 0
+    foreach entry $state {
+      lassign $entry name pin registers stages previous added step
+      set now [mean_arrival $registers]
+      if {$added} {
+        set step [expr {max(($now - $previous) / $added, 0.02)}]
+      }
+      set more 0
+      if {$stages} {
+        set more [expr {int(round(($target - $now) / $step))}]
+      }
+      for {set i 0} {$i < $more} {incr i} {
+        add_stage $block $master $pin ${name}_delay_[incr stages]
+      }
+      incr placed [expr {max($more, 0)}]
+      lappend next [list $name $pin $registers $stages $now [expr {max($more, 0)}] $step]
+    }
+    set state $next
+    if {!$placed} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  return $state
 }
+
+set entries {}
+set starts  [dict create]
+dict for {name iterms} $branches {
+  set measured [registers_below $iterms]
+  if {![llength $measured]} {
+    set measured $iterms
+  }
+  dict set starts $name [mean_arrival $measured]
+  lappend entries [list $name [[$block findInst $name] findITerm A] $measured 0]
+}
+foreach entry [converge $block $delay_buffer $entries $target] {
+  lassign $entry name pin measured stages
+  utl::info FLW 931 [format "%-18s mean arrival %.3f ns, %.3f ns with %d delay stages, %d registers" \
+    $name [dict get $starts $name] [mean_arrival $measured] $stages [llength $measured]]
+}
+
+# ----------------------------------------------------------- leaf stages ----
+# A branch's mean hides registers that lie far from it: those beside the
+# gates on a gate's output, or beside the gate on a chain branch, arrive a
+# gate and a tree ahead of the registers behind those gates. In orkney run
+# 30 such registers arrived up to 0.5 ns ahead of their branch. On every
+# clock net, the registers more than 0.15 ns ahead of the target get
+# delay stages of their own: ahead of the net's buffer where they are its
+# only loads, else on a net of their own split from it. One stage each
+# first, then the rest from what the first one gave.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock]
+                && ![string match sg13g2_*lgcp_1 [$master getName]]}]
+}
+set early [dict create]
+set register_count 0
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  incr register_count
+  if {$target - [arrival $clock_pin] > 0.15} {
+    dict lappend early [[$clock_pin getNet] getName] $clock_pin
+  }
+}
+set leaf_index  0
+set leaf_stages 0
+set entries     {}
+dict for {name pins} $early {
+  set net    [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  incr leaf_index
+  set others [expr {[llength [$net getITerms]] - 1 - [llength $pins]}]
+  if {!$others && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    lappend entries [list clock_leaf_$leaf_index [[$driver getInst] findITerm A] $pins 0]
+    continue
+  }
+  # Split from the net: the first stage drives the early registers alone
+  set sum_x 0
+  set sum_y 0
+  foreach clock_pin $pins {
+    lassign [[$clock_pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set stage [place_buffer $block $delay_buffer clock_leaf_${leaf_index}_delay_1 \
+               [microns [expr {$sum_x / [llength $pins]}]] [microns [expr {$sum_y / [llength $pins]}]] 1]
+  set out [new_net $block clock_leaf_${leaf_index}_delay_1]
+  receive $stage $net
+  drive   $stage $out
+  foreach clock_pin $pins {
+    $clock_pin connect $out
+  }
+  lappend entries [list clock_leaf_$leaf_index [$stage findITerm A] $pins 1]
+}
+if {[llength $entries]} {
+  foreach entry [converge $block $delay_buffer $entries $target] {
+    incr leaf_stages [lindex $entry 3]
+  }
+}
+utl::info FLW 945 [format "clock_tree.tcl: %d of %d registers on %d nets more than 0.15 ns ahead of the target, %d delay stages" \
+  [llength [concat {*}[dict values $early]]] $register_count [dict size $early] $leaf_stages]
+
 utl::info FLW 933 [format "Target mean arrival %.3f ns, partition insertion delay %.3f ns" $target $insertion]
 global_connect
 unset_propagated_clock [all_clocks]

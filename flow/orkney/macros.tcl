@@ -52,13 +52,15 @@ foreach name $partitions {
 
 # ---------------------------------------------------------- staging SRAMs ----
 # R90 turns the pin edge, the south edge at R0, to the east. The pair
-# stands from the south edge of the core, 40 um apart, which leaves the
-# north of the column to the pose and AXI4-Lite pins' wiring.
+# stands from the south edge of the core, at most 40 um apart (the upper
+# one on the row below; rounding up gave 40.3 um, over the channel limit),
+# which leaves the north of the column to the pose and AXI4-Lite pins'
+# wiring.
 set sram        [[$block findInst [lindex $srams 0]] getMaster]
 set sram_length [expr {double([$sram getWidth]) / $dbu}]
 set sram_gap    40.0
 set lower_y     $core_bottom
-set upper_y     [expr {$core_bottom + ceil(($sram_length + $sram_gap) / 3.78) * 3.78}]
+set upper_y     [expr {$core_bottom + floor(($sram_length + $sram_gap) / 3.78) * 3.78}]
 place_macro -macro_name [lindex $srams 0] -location [list $core_left $lower_y] -orientation R90 -exact
 place_macro -macro_name [lindex $srams 1] -location [list $core_left $upper_y] -orientation R90 -exact
 foreach name $srams {
