@@ -267,6 +267,21 @@ foreach index {0 1 2 3} from [list $west_net $west_net $east_net $east_net] \
   lappend tap_nets $last
 }
 
+# The trunk's nets route at twice the width and spacing. At the default
+# rule, every segment of the east half ran 8 to 33 ps slower than its
+# west twin at the slow corner, on the same layer (Metal3) and within 4%
+# of its length, from its neighbours' coupling, and the taps spread by
+# 149 ps against the limit of 100 (orkney run 31).
+create_ndr -name clock_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[regexp {^clock_(root|centre|west_[0-9]+|east_[0-9]+|tap[0-3]_branch_[0-9]+|tap[0-3])$} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+utl::info FLW 946 "clock_tree.tcl: $trunk_nets trunk nets at twice the width and spacing"
+
 # ------------------------------------------------------------------ taps ----
 foreach index {0 1 2 3} inst $partitions {
   [$inst findITerm clk] connect [lindex $tap_nets $index]

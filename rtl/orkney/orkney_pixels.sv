@@ -325,8 +325,15 @@ module orkney_pixels (
         if (token_taken_q) begin
           counting_q <= 1'b0;
         end
+        // The count runs in two halves, the upper one taking the lower
+        // one's carry: as one 32-bit incrementer it was a chain of 31
+        // gates, 0.279 ns over the period at the slow corner (orkney run
+        // 31, flat timing).
         if (counting_q & ~token_taken_q) begin
-          cycles_q <= cycles_q + 32'd1;
+          cycles_q[15:0] <= cycles_q[15:0] + 16'd1;
+          if (&cycles_q[15:0]) begin
+            cycles_q[31:16] <= cycles_q[31:16] + 16'd1;
+          end
         end
       end
 
