@@ -14,7 +14,9 @@ clock tree; they are estimates, and at the top they also rest on the
 partition's timing views. From march run 7 and orkney run 15 on, scan flops
 and clock gates are in the netlists. Routed partition figures (march runs
 7 and 8) come from sign-off runs with extracted parasitics; the whole
-sign-off run of march run 7 is recorded in signoff.csv.
+sign-off run of march run 7 is recorded in signoff.csv. Routed top
+figures come from the top's sign-off (runs 30 and 32), except run 31's,
+which come from the flat timing script, since run 31 was not signed off.
 
 The columns are listed in the next table.
 
@@ -43,9 +45,7 @@ The RTL is frozen at commit 79b1e13, the last commit that changed rtl/,
 on which both levels were built in this record's last runs. The bench's
 coverage and mutants run in CI from then on. An RTL change after it needs a
 reason from a report, a review or a failing test, named in its commit and
-in the run record that it serves. Known reasons for the next change: the
-partition's setup miss on the pixel hop's path across the partition (march
-run 7).
+in the run record that it serves.
 
 Changes after the freeze are listed in the next table.
 
@@ -58,4 +58,17 @@ Commit   File                      Reason
                                    of orkney run 24 (orkney_25_upright_srams.rst);
                                    it now increments on its own value with
                                    ``frame_done`` as the enable
+4fae058  march_pixel_hop.sv        setup -0.368 ns on 11 endpoints in the sign-off
+                                   of march run 7 (march_07_routed.rst): the end
+                                   token's 32-bit add sat between the receiver's
+                                   read mux and a register 1.7 mm away; the sum
+                                   is now registered (march_09_balanced.rst)
+4fae058  orkney_clocks.sv          the sign-off's crossings check of orkney run 30
+                                   found the ``clk_lite`` divider released by the
+                                   raw resets; its release now passes a 2-stage
+                                   synchronizer on ``clk`` (the interface
+                                   document's section 6.4 and the bench follow)
+dfda74e  orkney_pixels.sv          flat timing of orkney run 31 read -0.279 ns on
+                                   the 32-bit march cycle counter, a ripple chain
+                                   of 31 gates; it now counts in two halves
 =======  ========================  ==============================================

@@ -24,9 +24,12 @@ orkney_16,orkney,3_place,-1.321,-10.907,-0.149,,,,orkney_09_seeded_place.rst
 orkney_17,orkney,3_place,-0.828,-9.081,-0.202,,,,orkney_09_seeded_place.rst
 march_07,march,6_final,-0.368,,,0,0,,march_07_routed.rst
 march_08,march,6_final (ECO),-0.342,,,0,0,,march_07_routed.rst
+march_09,march,6_final,-0.151,-0.151,0.061,0,0,,march_09_balanced.rst
 orkney_18,orkney,4_cts,,,,,,,orkney_18_clock_route.rst
 orkney_22,orkney,5_1_grt,,,-1.289,18499,,,orkney_18_clock_route.rst
 orkney_23,orkney,5_1_grt,,,-1.289,15951,,,orkney_18_clock_route.rst
 orkney_24,orkney,4_cts,-3.492,-269.966,-0.263,1907,,,orkney_18_clock_route.rst
 orkney_25,orkney,3_place,0.155,0.000,-0.272,,,,orkney_25_upright_srams.rst
 orkney_26,orkney,5_1_grt,-0.031,-0.410,0.028,0,,,orkney_25_upright_srams.rst
+orkney_30,orkney,6_final,0.907,,0.042,0,0,,orkney_25_upright_srams.rst
+orkney_31,orkney,6_final,-0.279,-0.452,,0,0,,orkney_31_balanced_tree.rst

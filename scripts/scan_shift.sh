@@ -132,9 +132,17 @@ yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $wor
 # ============================================================================
 #  Build and run
 # ============================================================================
+# The top builds the partition as a hierarchical block, whose parallel
+# build once stopped with the block's class incomplete in its precompiled
+# header (orkney run 32, 3 jobs) and passed again with one; it builds with
+# one job.
 settings=()
-[[ $level == orkney ]] && settings=(--hierarchical tb/scan/scan_shift.vlt)
-verilator --binary --timing -j "$jobs" --top-module "${level}_scan_tb" "${settings[@]}" \
+build_jobs=$jobs
+if [[ $level == orkney ]]; then
+  settings=(--hierarchical tb/scan/scan_shift.vlt)
+  build_jobs=1
+fi
+verilator --binary --timing -j "$build_jobs" --top-module "${level}_scan_tb" "${settings[@]}" \
   --Mdir "$work/obj" -o scan_shift --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
   -I"$work" "$work/cells.v" tb/scan/clock_gate_cell.sv "${srams[@]}" \
