@@ -97,7 +97,7 @@ named by their ``+test`` argument, and own scripts by their make target.
      - Partition port budgets sized for that hop, and the top's chain-end
        registers hang on the branch of the partition they face.
      - ``make checks`` (flat timing of the routed design): all 18 hops meet
-       setup and hold in both modes at both corners (orkney run 30)
+       setup and hold in both modes at both corners (orkney runs 30 and 32)
    * - 10
      - A window row that starts 16 bytes before a 4 KB boundary crosses it in
        one burst.
@@ -109,9 +109,9 @@ named by their ``+test`` argument, and own scripts by their make target.
        0.35 ns), not the Liberty's 1.03 ns and 0.40 ns.
      - low
      - Both figures are used in the hold-buffer budget.
-     - ``make checks`` (hold-buffer share): 8.40% of the routed partition's
-       cell area, 103 hold buffers on SRAM data inputs; 6.29% of the routed
-       top's, none on its staging SRAMs' inputs (orkney run 30)
+     - ``make checks`` (hold-buffer share): 9.09% of the routed partition's
+       cell area, 86 hold buffers on SRAM data inputs (march run 9); 8.98% of
+       the routed top's, none on its staging SRAMs' inputs (orkney run 32)
    * - 12
      - About 5,000 scan flops already need 0.32 mm2, so the planned 0.36 mm2
        of partition cells was too small for a 52% outline.

@@ -291,7 +291,12 @@ Clock nets keep the signal layers, Metal2 to Metal5, and the trunk runs in
 the south band on them. Given TopMetal1 and TopMetal2 for clock nets, the
 global router routed all trunks but one on the signal layers anyway and
 also took 17 signal nets above Metal5 (orkney run 27), so the clock layers
-were brought down to the signal layers' range.
+were brought down to the signal layers' range. The trunk's 18 nets (root,
+centre, level 1 and level 2) route at twice the width and spacing of the
+default rule: at the default rule every east segment ran 8 to 33 ps slower
+than its west twin on the same layer, from its neighbours' coupling, and
+the taps spread by 149 ps (orkney run 31); with the rule, by 12 ps (orkney
+run 32).
 
 4.5 Tap report
 --------------

@@ -93,3 +93,74 @@ checks of run 31 passed: scan shift through all 20 chains, four-state reset,
 hold-buffer share 8.92%, channels (the staging SRAMs 36.5 um apart, the
 partitions 39.8 um), and layers (no signal net over a partition, now that
 the partition's abstract obstructs its whole outline).
+
+Run 32
+======
+
+Run 32 has the counter in two halves and the trunk's 18 nets at twice the
+width and spacing. It balanced to the same target of 4.407 ns, with 33 of
+6,239 registers on 6 nets given their own stages, and routed with no DRC
+marker and no antenna violation. The tap report:
+
+.. code-block:: text
+
+   Corner slow
+     u_march0 1.173  u_march1 1.178  u_march2 1.173  u_march3 1.185
+     top                        6239          0      4.211      5.397
+     partitions, from port     29280          0      4.280      4.662
+     tap_spread_ns (slow)        0.012      0.100     pass
+     insertion_ns (slow)         5.397      5.100     FAIL
+     skew_ns (slow)              1.186      0.700     FAIL
+   Corner fast
+     tap_spread_ns (fast)        0.008      0.100     pass
+     insertion_ns (fast)         2.381      5.100     pass
+     skew_ns (fast)              0.471      0.700     pass
+
+The rule took the tap spread from 149 to 12 ps. The slow skew and the
+insertion delay miss through one group: the 32 registers of
+``u_pixels.march_cycles``, behind the copy of a clock gate that the script
+split to the east end of the strip, arrive at 5.39 ns, 0.83 ns later than
+the balance estimated them (4.56 ns), and 0.5 ns after the next group.
+Without them the top's registers span 4.21 to 4.89 ns and the partitions'
+4.28 to 4.66 ns, 0.68 ns in all. The cause of that group's error has not
+been read yet; the fix is either found there or made by an ECO that takes
+stages out of its chain.
+
+Flat timing of run 32: the counter now meets (worst setup +0.024 ns, inside
+u_march0, at func slow); all 18 partition hops meet setup and hold in both
+modes at both corners; one scan hop, ``u_fetch.row_start_q[2]`` to
+``u_fetch.pitch_q[0]/SCD``, misses hold by 0.050 ns at the slow corner and
+0.026 ns at the fast one, in both modes, a direct Q to SCD connection whose
+capture register is clocked later than its launch. The other own checks
+passed: scan shift through all 20 chains, four-state reset, hold-buffer
+share 8.98%, channels and layers.
+
+The whole sign-off run on run 32 (``signoff run signoff/orkney.toml
+--record``, in runs/signoff.csv):
+
+.. code-block:: text
+
+   FAIL  slack        34 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.044917 ns (at least 0), u_pixels.cycles_q[0]$_DFFE_PN0P_/Q
+         to _24353_/GATE; 1 of 13293 endpoints miss
+         fail hold/func/slow_1p08V_125C: -0.049411 ns (at least 0), u_fetch.row_start_q[2]$_DFFE_PN0P_/Q
+         to u_fetch.pitch_q[0]$_DFFE_PN0P_/SCD; 1 of 13284 endpoints miss [open]
+         fail hold/func/typ_1p20V_25C: -0.001148 ns [open]
+         fail hold/shift/slow_1p08V_125C: -0.049625 ns [open]
+         fail hold/shift/typ_1p20V_25C: -0.001105 ns [open]
+   OPEN  levels       0 of 1 items passed
+         fail march: build/signoff/march/report.json says OPEN
+   figures: synth_cells=18660 cell_area_um2=8.0538e+05 power_mw=224.38 setup_slack_ns=-0.044917 hold_slack_ns=-0.049625
+   SIGNOFF FAIL orkney (not signed off): 28 passed; failed: slack; open: levels
+
+Every other check passed: crossings (the divider's release, run 30's
+miss), electrical (run 30's two slew pins), DRC, LVS, equivalence, RTL
+match, gatesim, coverage, mutants (26 of 30, 18 of 20 control), antennas,
+grid, clocks and power. Static IR drop 0.041% (0.49 mV); sign-off clock
+latency 4.37 ns and skew 1.17 ns by its clocks check. The setup miss on the
+clock gate enable of the counter's upper half, whose enable is now the
+lower half's carry, was not in the pending list when the run started, so
+slack reads FAIL; it is listed now, and the slack check alone
+(``--only parasitics,slack``) then reads OPEN. Flat timing had read that
+path met. Both slack misses and the skew group are to be fixed by an ECO on
+the routed database, not yet written.

@@ -33,3 +33,4 @@ orkney_25,orkney,3_place,0.155,0.000,-0.272,,,,orkney_25_upright_srams.rst
 orkney_26,orkney,5_1_grt,-0.031,-0.410,0.028,0,,,orkney_25_upright_srams.rst
 orkney_30,orkney,6_final,0.907,,0.042,0,0,,orkney_25_upright_srams.rst
 orkney_31,orkney,6_final,-0.279,-0.452,,0,0,,orkney_31_balanced_tree.rst
+orkney_32,orkney,6_final,-0.045,-0.045,-0.050,0,0,,orkney_31_balanced_tree.rst

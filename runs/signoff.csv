@@ -14,16 +14,16 @@ march,synth_cells,45848
 march,timed_endpoints,30645
 march,wire_length_um,2.66298e+06
 orkney,bench_steps_per_kcycle,3972
-orkney,cell_area_um2,757028
+orkney,cell_area_um2,805376
 orkney,core_area_um2,1.38359e+07
 orkney,die_area_um2,1.4069e+07
-orkney,excepted_endpoints,3202
+orkney,excepted_endpoints,3212
 orkney,exceptions,8
-orkney,hold_slack_ns,0.042241
+orkney,hold_slack_ns,-0.049625
 orkney,max_delays_ns,10
 orkney,period_ns,8.51
-orkney,power_mw,221.758
-orkney,setup_slack_ns,0.907304
-orkney,synth_cells,18678
-orkney,timed_endpoints,30060
-orkney,wire_length_um,2.42551e+06
+orkney,power_mw,224.377
+orkney,setup_slack_ns,-0.044917
+orkney,synth_cells,18660
+orkney,timed_endpoints,30074
+orkney,wire_length_um,2.52913e+06

@@ -12,14 +12,18 @@ The design has one top level (`orkney`), four placements of the hardened
 
 **Status: not signed off.** Both levels carry scan (20 chains) and clock
 gates and are routed to GDS, and each has a whole sign-off run on record
-(runs/signoff.csv); both read OPEN. The `march` partition reads OPEN: every check passes but
-setup, by 0.368 ns on the pixel hop's path across it, and slew, on 9 pins.
-The top (orkney run 30) routes with no DRC marker and no antenna violation
-and meets setup and hold in both modes at both corners by its timing views;
-its misses are listed below and in `signoff/pending`, among them a reset
-crossing found by the sign-off: the clock divider's flop is reset by the
-raw `rst_n` and `lite_rst_n` and feeds the `clk_lite` gate, with no
-synchronizer on its release. Every open item stands in `signoff/pending`.
+(runs/signoff.csv). The `march` partition (march run 9) reads OPEN: every
+check passes but setup, on one endpoint by 0.151 ns, through a chain of 22
+buffers that repair strung on the path. The top (orkney run 32) routes with
+no DRC marker and no antenna violation; its whole sign-off run reads
+FAIL: a setup miss that the pending list did not yet hold when it started
+(it does now, and the slack check alone then reads OPEN), and levels OPEN
+through the partition. Its misses: one scan hop's hold (0.050 ns at the slow
+corner), one clock gate enable's setup (0.045 ns), and the clock skew
+across both levels (1.186 ns against 0.7 at the slow corner) and insertion
+delay (5.397 ns against 5.1), both through one group of 32 registers that
+arrives 0.5 ns after all others. Every open item stands in
+`signoff/pending`, and runs/ describes each.
 
 RTL freeze: the RTL is frozen at the commit that declares it in runs/README.rst
 (section "RTL freeze"). From then on an RTL change needs a reason from a
@@ -29,53 +33,54 @@ report, a review or a failing test.
 
 The next table gives the specification's targets against what has been
 measured. Partition figures come from its sign-off run on the routed
-layout with extracted parasitics (march run 7). Routed top figures come
-from orkney run 30 with extracted parasitics; the sign-off times the top by
+layout with extracted parasitics (march run 9). Routed top figures come
+from orkney run 32 with extracted parasitics; the sign-off times the top by
 the partition's timing views, and the flat timing script times both levels'
 netlists together. Placed figures rest on placement parasitics and are
 estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| March throughput (`bench_steps_per_kcycle`) | at least 3,950 | 3,972 | bench `+test=workload`, ef4a1a4 |
-| Image against the reference model | every pixel, once | exact in all 10 cases | bench, 8 of 8 runs pass, af022fd |
-| Coverage, lines and branches | 90% | march 99.83 / 99.66%, top 99.62 / 99.51% | `signoff --only coverage`, af022fd |
-| Mutants caught | 85% all, 70% control | march 26/30, 16/20; top 26/30, 18/20 | `signoff --only mutants`, af022fd |
-| Partition setup, routed, slow, func | 0 ns | -0.368 ns (11 endpoints), **miss** | march run 7, sign-off |
-| Partition hold, routed, both modes and corners | 0 ns | met | march run 7, sign-off |
-| Partition slew | 1 ns | 1.154 ns on 9 pins, **miss** | march run 7, sign-off |
-| Partition DRC, LVS, antennas, grid, equivalence, RTL match | clean | all pass | march run 7, sign-off |
-| Partition static IR drop | 2.0% (its share of 3%) | 0.06% (0.67 mV), ideal supplies at its TopMetal1 pins | march run 7, sign-off |
-| Partition power, workload | | 52.5 mW | march run 7, sign-off |
-| Partition clock latency, skew | | 2.75 ns, 0.53 ns | march run 7, sign-off |
-| Partition hold buffers | at most 10% of cell area | 8.40% | `scripts/hold_share.tcl`, march run 7 |
-| Partition scan shift, 4 chains | every chain | pass | `scripts/scan_shift.sh march`, march run 7 |
-| Partition outline, utilization | 52% at start | 1,736 x 1,580 um (2.73 mm2); 53.9% placed, 61.7% routed | `scripts/check_utilization.tcl`, march run 7 |
+| March throughput (`bench_steps_per_kcycle`) | at least 3,950 | 3,972 | bench `+test=workload`, dfda74e |
+| Image against the reference model | every pixel, once | exact in all 10 cases | bench, 8 of 8 runs pass, dfda74e |
+| Coverage, lines and branches | 90% | march 99.83 / 99.66%, top 99.62 / 99.51% | `signoff --only coverage`, dfda74e |
+| Mutants caught | 85% all, 70% control | march 26/30, 16/20; top 26/30, 18/20 | `signoff --only mutants`, dfda74e |
+| Partition setup, routed, slow, func | 0 ns | -0.151 ns (1 endpoint), **miss** | march run 9, sign-off |
+| Partition hold, routed, both modes and corners | 0 ns | +0.061 ns | march run 9, sign-off |
+| Partition slew | 1 ns | met | march run 9, sign-off |
+| Partition DRC, LVS, antennas, grid, equivalence, RTL match, crossings, gatesim | clean | all pass | march run 9, sign-off |
+| Partition static IR drop | 2.0% (its share of 3%) | 0.048% (0.57 mV), ideal supplies at its TopMetal1 pins | march run 9, sign-off |
+| Partition power, workload | | 52.9 mW | march run 9, sign-off |
+| Partition clock latency, skew | | 3.17 ns, 0.37 ns | march run 9, sign-off |
+| Partition hold buffers | at most 10% of cell area | 9.09% | `scripts/hold_share.tcl`, march run 9 |
+| Partition scan shift, 4 chains | every chain | pass | `scripts/scan_shift.sh march`, march run 9 |
+| Partition outline, utilization | 52% at start | 1,734 x 1,576 um (2.73 mm2); 53.8% placed, 61.9% routed | `scripts/check_utilization.tcl`, march run 9 |
 | Top worst setup, placed, slow, func, 5% OCV | at least -0.43 ns | +0.155 ns, no failing endpoint | orkney run 25 (estimate), 6b4a7b9 |
-| Top outline | 5:1 strip | 8,377 x 1,679 um (14.07 mm2), 4.99:1 | orkney run 30, sign-off |
-| Channels between partitions | at most 40 um | 39.8 um; the gap between the staging SRAMs 40.3 um, **miss** | `scripts/check_utilization.tcl`, orkney run 30 |
-| Top global and detailed routing | no overflow, no marker | no overflow; no DRC marker, no antenna violation | orkney run 30 |
-| Tap spread | 100 ps | 87 ps slow, 57 ps fast | tap report, orkney run 30, extracted |
-| Clock insertion delay | 5.1 ns | 4.699 ns slow, 2.165 ns fast | tap report, orkney run 30, extracted |
-| Clock skew, all flops of both levels | 0.7 ns | 1.510 ns slow, 0.714 ns fast, **miss** | tap report, orkney run 30, extracted |
-| Partition hops, flat, both modes and corners | met | all 18 hops met | `scripts/flat_timing.tcl`, orkney run 30 |
-| Flat timing, whole design | met | setup -0.332 ns (inside u_march3, the partition's miss); hold -0.067 ns at `pose_ready`, fast, **miss** | `scripts/flat_timing.tcl`, orkney run 30 |
-| Top hold buffers | at most 10% of cell area | 6.29% | `scripts/hold_share.tcl`, orkney run 30 |
-| Top signal layers | at or below Metal5 | none above Metal5; 15 nets over a partition's unobstructed top 3 um, **miss** | `scripts/check_layers.tcl`, orkney run 30 |
-| Clock trunk on TopMetal2 | plan | on Metal2 to Metal5, **miss** | orkney run 27 |
-| Four-state reset simulation | no unknown control output | pass | `scripts/reset_xprop.sh`, orkney run 30 |
-| Scan shift simulation, top | every chain | not run: partition chain list out of date, **miss** | `scripts/scan_shift.sh`, orkney run 30 |
-| Reset crossings | synchronized release | clock divider released by raw resets, **miss** | sign-off crossings, orkney run 30 |
-| Top setup, hold by the partition's views, both modes, all corners | 0 ns | setup +0.907 ns, hold +0.042 ns | sign-off, orkney run 30 |
-| Top power, workload; static IR drop | 1.0% (top share) | 221.8 mW with each partition at its own run's 52.5 mW; IR 0.042% (0.50 mV) | sign-off, orkney run 30 |
-| Top DRC, LVS, equivalence, RTL match, gatesim, grid, antennas | clean | all pass; whole run reads OPEN (crossings, slew, and levels through the partition's OPEN) | sign-off, orkney run 30, runs/signoff.csv |
+| Top outline | 5:1 strip | 8,377 x 1,679 um (14.07 mm2), 4.99:1 | orkney run 32 |
+| Channels | at most 40 um | partitions 39.8 um, staging SRAMs 36.5 um | `scripts/check_utilization.tcl`, orkney run 32 |
+| Top global and detailed routing | no overflow, no marker | no overflow; no DRC marker, no antenna violation | orkney run 32 |
+| Tap spread | 100 ps | 12 ps slow, 8 ps fast | tap report, orkney run 32, extracted |
+| Clock insertion delay | 5.1 ns | 5.397 ns slow, **miss**; 2.381 ns fast | tap report, orkney run 32, extracted |
+| Clock skew, all flops of both levels | 0.7 ns | 1.186 ns slow, **miss**; 0.471 ns fast | tap report, orkney run 32, extracted |
+| Partition hops, flat, both modes and corners | met | all 18 hops met | `scripts/flat_timing.tcl`, orkney run 32 |
+| Flat timing, whole design | met | setup +0.024 ns; hold -0.050 ns slow, -0.026 ns fast on one scan hop, **miss** | `scripts/flat_timing.tcl`, orkney run 32 |
+| Top hold buffers | at most 10% of cell area | 8.98% | `scripts/hold_share.tcl`, orkney run 32 |
+| Top signal layers | at or below Metal5 | none above Metal5, none over a partition | `scripts/check_layers.tcl`, orkney run 32 |
+| Clock trunk on TopMetal2 | plan | on Metal3, at twice the width and spacing, **miss** | orkney run 32 |
+| Four-state reset simulation | no unknown control output | pass | `scripts/reset_xprop.sh`, orkney run 32 |
+| Scan shift simulation, top | every chain | pass, 20 chains | `scripts/scan_shift.sh`, orkney run 32 |
+| Reset crossings | synchronized release | pass | sign-off crossings, orkney run 32 |
+| Top setup, hold by the partition's views, both modes, all corners | 0 ns | setup -0.045 ns at func slow (one clock gate enable), hold -0.050 ns at slow and -0.001 ns at typical, both modes (one scan hop), **miss**; fast corner met | sign-off, orkney run 32 |
+| Top power, workload; static IR drop | 1.0% (top share) | 224.4 mW with each partition at its own run's 52.9 mW; IR 0.041% (0.49 mV) | sign-off, orkney run 32 |
+| Top DRC, LVS, equivalence, RTL match, gatesim, grid, antennas | clean | all pass; the whole run reads FAIL (slack) and levels OPEN | sign-off, orkney run 32, runs/signoff.csv |
 
-The partition's setup miss is the pixel hop's path from its west receiver
-across the partition to its east output register (runs/march_07_routed.rst).
-The top's clock tree was balanced on placement parasitics and routes
-faster than that estimate, so the top's registers run 0.5 to 0.9 ns ahead of
-the partitions' at the slow corner; the reset crossing, the slew pins and
-the other top misses are described in runs/orkney_25_upright_srams.rst.
+The partition's setup miss is a chain of 22 buffers that repair at global
+routing strung on one path; its removal by an ECO on the routed database is
+not written yet (runs/march_09_balanced.rst). The top's clock tree is
+balanced on placement parasitics calibrated to the routed layout; the skew
+and insertion misses come from one group of 32 registers that routes
+0.83 ns later than estimated, and the other top misses are described in
+runs/orkney_31_balanced_tree.rst.
 
 ## Using it
 
