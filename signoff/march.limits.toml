@@ -29,3 +29,10 @@ uncertainty_ns = [0.05, 0.25]
 name           = ["*"]
 modes          = ["func", "shift"]
 uncertainty_ns = [0.05, 0.25]
+
+# ----------------------------------------------------------------- goals ----
+# Outline at RTL freeze: 52% start utilization (1,734 x 1,576 um,
+# 2.73 mm2), with 0.6% for row and site rounding
+[[goal]]
+figure = "die_area_um2"
+max    = 2750000

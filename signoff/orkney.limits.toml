@@ -73,3 +73,10 @@ load_ff   = 20
 [[goal]]
 figure = "bench_steps_per_kcycle"  # march steps retired per 1,000 core cycles by all four partitions
 min    = 3950
+
+# Outline at RTL freeze: four partitions at 52% start utilization in a row
+# with 40 um channels, the west and east regions and the south clock band
+# (8,377 x 1,679 um, 14.07 mm2), with 0.6% for row and site rounding
+[[goal]]
+figure = "die_area_um2"
+max    = 14150000
