@@ -288,6 +288,7 @@ module orkney_pixels (
   logic        beats_done_q;
   logic        counting_q;
   logic [31:0] cycles_q;
+  logic        carry_q;
   logic [31:0] steps_q;
   logic        done_q;
   logic        done_held_q;
@@ -306,6 +307,7 @@ module orkney_pixels (
       beats_done_q   <= 1'b0;
       counting_q     <= 1'b0;
       cycles_q       <= '0;
+      carry_q        <= 1'b0;
       steps_q        <= '0;
       done_q         <= 1'b0;
       done_held_q    <= 1'b0;
@@ -321,6 +323,7 @@ module orkney_pixels (
       if (march_start) begin
         counting_q <= 1'b1;
         cycles_q   <= '0;
+        carry_q    <= 1'b0;
       end else begin
         if (token_taken_q) begin
           counting_q <= 1'b0;
@@ -328,10 +331,14 @@ module orkney_pixels (
         // The count runs in two halves, the upper one taking the lower
         // one's carry: as one 32-bit incrementer it was a chain of 31
         // gates, 0.279 ns over the period at the slow corner (orkney run
-        // 31, flat timing).
+        // 31, flat timing). The carry is registered one count ahead,
+        // because the upper half's clock gate is clocked about 2 ns before
+        // its registers and the 16-input AND missed its enable check by
+        // 0.045 ns (orkney run 32). carry_q always equals &cycles_q[15:0].
         if (counting_q & ~token_taken_q) begin
           cycles_q[15:0] <= cycles_q[15:0] + 16'd1;
-          if (&cycles_q[15:0]) begin
+          carry_q        <= cycles_q[15:0] == 16'hFFFE;
+          if (carry_q) begin
             cycles_q[31:16] <= cycles_q[31:16] + 16'd1;
           end
         end
