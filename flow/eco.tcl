@@ -1,0 +1,242 @@
+# ============================================================================
+# eco.tcl                     Timing ECO on the routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------ procs ----
+proc extract {} {
+  if {![info exists ::rcx_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::rcx_defined 1
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco.spef
+  write_spef $spef
+  read_spef $spef
+  file delete -force $spef
+}
+
+proc report_scenes {label} {
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+    set hold  [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+    puts [format "eco %-9s %-5s setup %7.3f ns  hold %7.3f ns" $label $name $setup $hold]
+  }
+  puts [format "eco %-9s endpoints failing setup %d, hold %d" $label \
+          [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+# -------------------------------------------------- before the ECO ----
+# Placement estimates come first so that repair estimates the nets it
+# changes from their pins; the extracted values then replace them on
+# every other net. Without a source, changed nets are timed by wire
+# load (EST-0027).
+estimate_parasitics -placement
+extract
+report_scenes routed
+
+set before_status [dict create]
+foreach inst [$block getInsts] {
+  dict set before_status [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+remove_fillers
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# ------------------------------------------------------- clock trim ----
+if {[info exists ::env(ECO_CLOCK_TCL)]} {
+  source $::env(ECO_CLOCK_TCL)
+}
+
+# ------------------------------------------------- rebuffer chains ----
+# Repair at global routing can string single-fanout rebuffer cells along
+# one path (22 of them, 3.1 ns, on the worst path of march run 9). Every
+# chain of three or more is taken out here and the path repaired again
+# on extracted parasitics. The names are given one by one, because
+# remove_buffers with an empty list strips every buffer in the design,
+# the clock tree's too.
+proc rebuffer_next {inst} {
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    return ""
+  }
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set load [lindex $loads 0]
+  if {![string match rebuffer* [$load getName]]} {
+    return ""
+  }
+  return $load
+}
+
+set rebuffers [dict create]
+foreach inst [$block getInsts] {
+  if {[string match rebuffer* [$inst getName]]} {
+    dict set rebuffers [$inst getName] $inst
+  }
+}
+set heads [dict keys $rebuffers]
+foreach name [dict keys $rebuffers] {
+  set next [rebuffer_next [dict get $rebuffers $name]]
+  if {$next ne ""} {
+    set heads [lsearch -all -inline -not -exact $heads [$next getName]]
+  }
+}
+set chain_cells {}
+foreach name $heads {
+  set chain [list $name]
+  set next [rebuffer_next [dict get $rebuffers $name]]
+  while {$next ne ""} {
+    lappend chain [$next getName]
+    set next [rebuffer_next $next]
+  }
+  if {[llength $chain] >= 3} {
+    puts "eco chain [llength $chain]: [lindex $chain 0] .. [lindex $chain end]"
+    lappend chain_cells {*}$chain
+  }
+}
+puts "eco rebuffer chains: [llength $chain_cells] cells"
+if {[llength $chain_cells] > 0} {
+  remove_buffers {*}$chain_cells
+}
+
+# ----------------------------------------------------------- repair ----
+# This session read the routed partition's worst setup slack at +0.024
+# ns where the sign-off of the same layout (march run 9) read -0.151 ns,
+# so setup is repaired to 0.23 ns here to leave 50 ps at sign-off. Worst
+# hold read alike in both (+0.063 and +0.061 ns at the fast corner).
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.23}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 0.04}]
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer" \
+  -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+report_scenes repaired
+
+# --------------------------------------------------------- placement ----
+# Only new and resized cells move; every other cell is locked around the
+# legalizer and given its old status back afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_status $name]} {
+    continue
+  }
+  lassign [dict get $before_status $name] master status
+  if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ------------------------------------------------------------ routing ----
+# Every signal and clock net is routed again from a new global route. The
+# router could not read back the wires that it had ended off the track
+# grid at ports and macro pins (DRT-1010, 33 nets at a time), and with
+# those nets alone cleared it started from 401,447 violations on the kept
+# wires (both in march run 10). A clean route of the whole partition
+# costs about as much as the flow's own.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "eco nets routed again: $cleared"
+
+source $::env(FASTROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+# Where the router stops on nets that it cannot read back (DRT-1010) or
+# whose pins it cannot reach (DRT-1231), those nets lose their wires and
+# the route runs again.
+proc route_once {} {
+  detailed_route {*}$::route_args
+}
+
+proc route {} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set ::route_output ""
+    set failed [catch {tee -variable ::route_output route_once} message]
+    set text $::route_output
+    set ::route_output ""
+    if {!$failed} {
+      return
+    }
+    set nets {}
+    foreach {line net} [regexp -all -inline -line {DRT-(?:1010|1231)[^\n]*net ([^ \n]+)} $text] {
+      lappend nets [string trimright $net .]
+    }
+    set nets [lsort -unique $nets]
+    if {![llength $nets]} {
+      error "eco: detailed_route failed: $message"
+    }
+    foreach name $nets {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: detailed_route named net $name, which is not in the design"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco route attempt $attempt: [llength $nets] nets lose their wires"
+  }
+  error "eco: detailed_route still fails after four attempts"
+}
+route
+
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  route
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# --------------------------------------------------------- after ----
+extract
+report_scenes eco
