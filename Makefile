@@ -21,9 +21,13 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          ORKNEY_SDC=$(BUILD)/$(1)/flow.sdc $(2)
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
+# Timing ECO of one level: $(call eco,LEVEL,CORNERS[,VARIABLES])
+eco = bash -c 'rm -f $(call results,$(1))/5_4_eco.odb && $(call orfs,$(1),CORNERS="$(2)" $(3) RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run) && \
+               cp $(call results,$(1))/5_4_eco.odb $(call results,$(1))/5_route.odb'
+
 .PHONY: all cases bench synth floorplan place cts route finish early check-floorplan ci signoff clean \
-        synth-march floorplan-march place-march cts-march route-march finish-march views-march \
-        synth-orkney floorplan-orkney place-orkney cts-orkney route-orkney finish-orkney \
+        synth-march floorplan-march place-march cts-march route-march eco-march finish-march views-march \
+        synth-orkney floorplan-orkney place-orkney cts-orkney route-orkney eco-orkney finish-orkney \
         early-march early-orkney
 
 all: place
@@ -83,8 +87,14 @@ route-march: cts-march
 	$(STAGE) $(STAMPS)/march.route $(STAMPS)/march.cts $(MARCH_SETTINGS) -- \
 	  $(call orfs,march,do-route)
 
-finish-march: route-march
-	$(STAGE) $(STAMPS)/march.finish $(STAMPS)/march.route $(MARCH_SETTINGS) -- \
+# The timing ECO works on the routed database with extracted parasitics
+# and hands the flow's finish stage a new 5_route.odb.
+eco-march: route-march
+	$(STAGE) $(STAMPS)/march.eco $(STAMPS)/march.route flow/eco.tcl -- \
+	  $(call eco,march,slow typ fast)
+
+finish-march: eco-march
+	$(STAGE) $(STAMPS)/march.finish $(STAMPS)/march.eco $(MARCH_SETTINGS) -- \
 	  $(call orfs,march,do-finish do-gds)
 
 # The top reads the partition's views from its placed database while the
@@ -138,8 +148,17 @@ route-orkney: cts-orkney
 	$(STAGE) $(STAMPS)/orkney.route $(STAMPS)/orkney.cts $(ORKNEY_SETTINGS) -- \
 	  $(call orfs,orkney,do-route)
 
-finish-orkney: route-orkney
-	$(STAGE) $(STAMPS)/orkney.finish $(STAMPS)/orkney.route $(ORKNEY_SETTINGS) -- \
+# The top's ECO loads the slow corner alone. With a second corner loaded,
+# clk_lite takes the slow corner's latency up to its divider at that
+# corner too, and repair would buffer hold misses that sign-off, one
+# corner at a time, does not see (-1.0 ns on u_registers.s_axil_rdata at
+# the flow's global routing, orkney run 33).
+eco-orkney: route-orkney
+	$(STAGE) $(STAMPS)/orkney.eco $(STAMPS)/orkney.route flow/eco.tcl flow/orkney/clock_trim.tcl -- \
+	  $(call eco,orkney,slow,ECO_CLOCK_TCL=$(PROJECT)/flow/orkney/clock_trim.tcl)
+
+finish-orkney: eco-orkney
+	$(STAGE) $(STAMPS)/orkney.finish $(STAMPS)/orkney.eco $(ORKNEY_SETTINGS) -- \
 	  $(call orfs,orkney,do-finish do-gds)
 
 # ============================================================================
@@ -150,6 +169,7 @@ floorplan: floorplan-march floorplan-orkney
 place:     place-march place-orkney
 cts:       cts-march cts-orkney
 route:     route-march route-orkney
+eco:       eco-march eco-orkney
 finish:    finish-march finish-orkney
 
 # ============================================================================

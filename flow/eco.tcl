@@ -15,10 +15,8 @@ proc extract {} {
     set ::rcx_defined 1
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_eco.spef
-  write_spef $spef
-  read_spef $spef
-  file delete -force $spef
+  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 }
 
 proc report_scenes {label} {
@@ -55,8 +53,13 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # ------------------------------------------------------- clock trim ----
+# The trim edits the database directly, which leaves the estimator out
+# of step with it (EST-0104 at the next edit). The estimate is made again,
+# and the extracted values then replace it on every net they still fit.
 if {[info exists ::env(ECO_CLOCK_TCL)]} {
   source $::env(ECO_CLOCK_TCL)
+  estimate_parasitics -placement
+  read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 }
 
 # ------------------------------------------------- rebuffer chains ----
@@ -240,3 +243,4 @@ orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 # --------------------------------------------------------- after ----
 extract
 report_scenes eco
+file delete -force $::env(RESULTS_DIR)/5_4_eco.spef
