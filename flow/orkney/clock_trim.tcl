@@ -75,7 +75,7 @@ utl::info FLW 950 [format "clock trim: earliest top register %.3f ns, target %.3
 # the leaf stages delay early registers, so both are kept.
 set trim_chains [dict create]
 foreach inst [$trim_block getInsts] {
-  if {![regexp {^(.+)_delay_([0-9]+)$} [$inst getName] -> branch index]} {
+  if {![regexp {^(.+)_delay_([0-9]+)_buf$} [$inst getName] -> branch index]} {
     continue
   }
   if {$branch eq "clock_stem" || [string match clock_leaf_* $branch]} {
