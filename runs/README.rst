@@ -71,4 +71,9 @@ Commit   File                      Reason
 dfda74e  orkney_pixels.sv          flat timing of orkney run 31 read -0.279 ns on
                                    the 32-bit march cycle counter, a ripple chain
                                    of 31 gates; it now counts in two halves
+4e1512f  orkney_pixels.sv          the sign-off of orkney run 32 read -0.045 ns at
+                                   func slow on the enable of the upper half's
+                                   clock gate, a 16-input AND of the lower half;
+                                   the carry is now a register set one count
+                                   ahead (orkney_33_eco.rst)
 =======  ========================  ==============================================

@@ -34,3 +34,4 @@ orkney_26,orkney,5_1_grt,-0.031,-0.410,0.028,0,,,orkney_25_upright_srams.rst
 orkney_30,orkney,6_final,0.907,,0.042,0,0,,orkney_25_upright_srams.rst
 orkney_31,orkney,6_final,-0.279,-0.452,,0,0,,orkney_31_balanced_tree.rst
 orkney_32,orkney,6_final,-0.045,-0.045,-0.050,0,0,,orkney_31_balanced_tree.rst
+march_10,march,6_final,0.076,0.000,0.042,0,0,,march_10_eco.rst

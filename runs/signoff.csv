@@ -1,18 +1,18 @@
 name,figure,value
 march,bench_steps_per_kcycle,3972
-march,cell_area_um2,1.07796e+06
-march,core_area_um2,2.71297e+06
-march,die_area_um2,2.73361e+06
-march,excepted_endpoints,318
+march,cell_area_um2,1.0771e+06
+march,core_area_um2,2.713e+06
+march,die_area_um2,2.7336e+06
+march,excepted_endpoints,326
 march,exceptions,6
-march,hold_slack_ns,0.061281
+march,hold_slack_ns,0.041868
 march,max_delays_ns,6
 march,period_ns,8.51
-march,power_mw,52.9224
-march,setup_slack_ns,-0.151107
+march,power_mw,52.906
+march,setup_slack_ns,0.076434
 march,synth_cells,45848
-march,timed_endpoints,30645
-march,wire_length_um,2.66298e+06
+march,timed_endpoints,30649
+march,wire_length_um,2.6616e+06
 orkney,bench_steps_per_kcycle,3972
 orkney,cell_area_um2,805376
 orkney,core_area_um2,1.38359e+07
