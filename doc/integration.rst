@@ -1,52 +1,83 @@
 .. ============================================================================
-.. integration.rst             Orkney-SVR partition integration notes
+.. integration.rst             Orkney-SVR integration notes for the chip
 .. ============================================================================
 
 ===============================
 Orkney-SVR integration notes
 ===============================
 
-1 Partition in its contexts
-===========================
+1 Block in the chip
+===================
 
-The ``march`` partition is hardened once and placed four times, as
-``u_march0`` to ``u_march3`` from west to east, all R0. One constraint set
-serves all four placements. Every chain signal that crosses a partition edge
-leaves a flop and is captured by a flop, so a hop between partitions is a
-flop-to-flop path across a channel of at most 40 um (Orkney-SVR
-specification, section 7). The figures below are estimates until the
-partition and the top are timed flat with extracted parasitics.
+Orkney-SVR is delivered as one hard block, ``orkney``, a strip of
+8,377.28 x 1,679.42 um (orkney run 32) that lies between the memory fabric
+to the south and the symbology generator to the north. It contains its own
+logic, two staging SRAMs and the hardened ``march`` partition, placed four
+times as ``u_march0`` to ``u_march3`` from west to east, all R0. The chip
+sees only the block's pins, its TopMetal2 supply straps and its outline,
+which is obstructed on every layer that the block uses, so no chip wire may
+cross the block.
+
+One constraint set serves all four placements of the partition. Every chain
+signal that crosses a partition edge leaves a flop and is captured by a flop
+(Orkney-SVR specification, section 7), so a hop between partitions is a
+flop-to-flop path across a channel of 39.84 um, under the specification's
+limit of 40 um. Flat timing of the top and the four partitions with
+extracted parasitics meets setup and hold on all 18 hops, in both modes at
+both corners (orkney run 32).
+
+The block is not signed off. Its open items (the partition's one setup
+endpoint, one scan hop's hold, one clock gate enable's setup, and the clock
+skew and insertion delay) are described in the Orkney-SVR runs, and the
+figures here carry the run that made them.
 
 2 Port budgets
 ==============
 
-2.1 Hold window of a hop
+2.1 Reference
+-------------
+
+Every budget of either level counts from the mean clock arrival at that
+level's own registers, taken midway between the early and the late arrival.
+A partition's own tree, with its OCV, therefore lies inside the
+partition's own checks, and only the top's part of the clock path lies
+between the registers of two partitions. The AXI4-Lite port is the one
+exception. Its budget counts from the edge at the ``clk_lite_out`` pin.
+
+2.2 Hold window of a hop
 ------------------------
 
 Each hop launches from one partition's clock tap and captures at the next.
 The worst hop is from ``u_march1`` to ``u_march2``, which share only the
-stem of the clock tree (Orkney-SVR specification, section 9). The hold
-window that its data path must cover is built up in the next table.
+root, its delay stages and the stem of the tree (section 5.3). The clock
+terms that the hop's data path must cover are built up in the next table.
 
 =====================================================  ==========  ===========================================
 Term                                                   Value       Derivation
 =====================================================  ==========  ===========================================
-Unshared clock path on each side                       2.5 ns      level-1 and level-2 branch, partition tree
-OCV, early launch and late capture                     0.25 ns     5% of 2.5 ns on each side
+Unshared top branch on each side                       1.19 ns     latest tap arrival at the slow corner,
+                                                                   root and stem included (orkney run 32)
+OCV, early launch and late capture                     0.12 ns     5% of 1.19 ns on each side
 Tap spread                                             0.10 ns     the specification's limit
-Hold uncertainty                                       0.05 ns     the specification's limit
-Allowance for a longer branch                          0.05 ns     0.5 ns more branch on each side at 5%
-Hold window                                            0.45 ns     sum of the four rows above
+                                                                   (12 ps measured, orkney run 32)
+Hold uncertainty                                       0.05 ns     the specification's
+Hold window                                            0.27 ns     sum of the three rows above
 =====================================================  ==========  ===========================================
 
-2.2 Hold budget
+The plan sized this window at 0.45 ns, with 2.5 ns of unshared clock path
+on each side that included the partition's own tree. That tree measures
+3.08 ns at the slow corner (march run 9) but is covered by each
+partition's own checks (section 2.1), so the budgets below were kept at
+the plan's size.
+
+2.3 Hold budget
 ---------------
 
-The window is shared between the two sides of a hop. The sender holds its
+The budget is shared between the two sides of a hop. The sender holds its
 output at least 0.35 ns past its mean clock arrival, and the receiver's input
-path adds the other 0.10 ns beyond its flop's hold time. Each partition's
-hold check already adds the 0.05 ns hold uncertainty, so the minimum delays
-in the next table are the shares less 0.05 ns.
+path adds 0.10 ns beyond its flop's hold time. Each partition's hold check
+already adds the 0.05 ns hold uncertainty, so the minimum delays in the next
+table are the shares less 0.05 ns.
 
 =======================  ===============  ==========  =====================================================
 Constraint               Ports            Value       Derivation
@@ -55,48 +86,181 @@ Output delay, minimum    chain outputs    -0.30 ns    sender's share of 0.35 ns 
 Input delay, minimum     chain inputs     -0.05 ns    receiver's share of 0.10 ns less 0.05 ns uncertainty
 =======================  ===============  ==========  =====================================================
 
-With both checks met, a hop's data path is at least 0.35 ns plus the
-receiver's hold time plus 0.10 ns, which covers the 0.45 ns window.
+With both checks met, a hop's data path covers 0.45 ns beyond the
+receiver's hold time and late clock, which is 0.18 ns more than the
+0.27 ns window of section 2.2.
 
-2.3 Setup budget
+2.4 Setup budget
 ----------------
 
-At the slow corner the same clock terms act against setup. OCV and tap
-spread take 0.35 ns and setup uncertainty 0.25 ns of the 8.51 ns period,
-which leaves 7.91 ns for the launching flop, both partitions' port paths,
-the channel wire and the capturing flop's setup time. A channel of 40 um
-with its driver takes at most 0.10 ns. The maximum delays in the next table
-leave 8.51 - 0.25 - 4.40 = 3.86 ns inside each partition, and the two sides
-with the wire come to 7.82 ns, within the 7.91 ns by 0.09 ns.
+The maximum delays in the next table leave 8.51 - 0.25 - 4.40 = 3.86 ns
+inside each partition, from the mean clock arrival to a chain output or
+from a chain input to the capturing flop's setup. A hop then takes
+2 x 3.86 ns, a channel wire of at most 0.10 ns with its driver, the clock
+terms of section 2.2 at the slow corner (0.12 ns of OCV and 0.10 ns of tap
+spread) and 0.25 ns of setup uncertainty. That is 8.29 ns of the 8.51 ns
+period, with 0.22 ns to spare.
 
 =======================  ===============  ==========  =====================================================
 Constraint               Ports            Value       Derivation
 =======================  ===============  ==========  =====================================================
-Input delay, maximum     chain inputs     4.40 ns     sender's 3.86 ns, wire 0.10 ns, 0.35 ns clock terms,
-                                                      rounded up
+Input delay, maximum     chain inputs     4.40 ns     sender's 3.86 ns, wire 0.10 ns and clock terms
+                                                      0.22 ns, rounded up
 Output delay, maximum    chain outputs    4.40 ns     receiver's 3.86 ns, wire and clock terms alike
 =======================  ===============  ==========  =====================================================
 
-All budgets count from the mean clock arrival at the partition's registers.
 The chain inputs are ``rf_in_valid``, ``rf_in_kind``, ``rf_in_data``,
 ``rf_out_ready``, ``px_in_valid``, ``px_in_kind``, ``px_in_tag``,
 ``px_in_data`` and ``px_out_ready``. The chain outputs are the other
 ``rf_`` and ``px_`` ports. The test inputs (``scan_en``, ``test_mode``,
 ``chain_last``, ``scan_in``) and ``scan_out`` take the chain budgets, since
-they come from the top's own pins and ties along the south band.
+they come from the top's own pins and ties along the south band. Every input
+is driven by an ``sg13g2_buf_4`` and every output loaded with 20 fF.
 
-2.4 Reset
----------
+2.5 Partition reset
+-------------------
 
 ``rst_n`` is asserted asynchronously and its release is retimed by two flops
-in the partition (Orkney-SVR specification, section 9). It is bounded by a
+in the partition (Orkney-SVR interface, section 6.1). It is bounded by a
 maximum delay of 6.0 ns without clock latency and has no hold check. With
 ``test_mode`` high it reaches every flop's reset pin, which sets the bound.
+
+2.6 Top budgets
+---------------
+
+The top's budgets are the specification's external delays. The next table
+gives each with the time left inside the block, which is the period less the
+setup uncertainty of 0.25 ns and the budget. Every input is driven by an
+``sg13g2_buf_4``, every output is loaded with 20 fF, and the transition
+limit is 1.0 ns.
+
+====================  ===============================  ==================  =========  =========  =========
+Interface             Ports                            Reference           Maximum    Minimum    Inside
+====================  ===============================  ==================  =========  =========  =========
+AXI4 read             ``m_axi_*``                      ``clk`` mean        3.8 ns     0.0 ns     4.46 ns
+Compositor stream     ``pix_*``                        ``clk`` mean        3.4 ns     0.0 ns     4.86 ns
+Head pose             ``pose_*``                       ``clk`` mean        4.3 ns     0.0 ns     3.96 ns
+AXI4-Lite             ``s_axil_*``, ``irq``            ``clk_lite_out``    8.5 ns     0.0 ns     8.27 ns
+                                                       pin edge
+Test                  ``scan_en``, ``test_mode``,      ``clk`` mean        3.8 ns     0.0 ns     35.95 ns
+                      ``scan_in``, ``scan_out``
+Resets                ``rst_n``, ``lite_rst_n``        none                10.0 ns    no check
+====================  ===============================  ==================  =========  =========  =========
+
+The AXI4-Lite figure counts against the 17.02 ns period of ``clk_lite``. The test
+pins are timed in shift mode at 40 ns. In functional mode ``scan_en`` and
+``test_mode`` are held low and the scan inputs and outputs are false paths. The
+reset bound covers the path to every flop's reset pin with ``test_mode``
+high, which crosses the strip to the east region in about 7 ns at the slow
+corner.
+
+A minimum of 0.0 ns means that the chip must not change an input before the
+block's mean clock arrival, and that it must not need an output held past
+it. The chip registers on each port must therefore be clocked at that
+arrival (section 5.2).
 
 3 Floorplan
 ===========
 
-3.1 Partition outline
+3.1 Placements
+--------------
+
+The block's outline and the objects in it are listed in the next table, in
+die coordinates. They were read from the floorplan of the current commit
+(orkney run 33), whose scripts and outline are those of orkney run 32.
+
+=====================  ========  ============================  ============================
+Object                 Turn      x (um)                        y (um)
+=====================  ========  ============================  ============================
+Die                              0 to 8,377.28                 0 to 1,679.42
+Core                             10.08 to 8,366.88             11.34 to 1,666.98
+Staging SRAM, lower    R90       10.08 to 229.85               11.34 to 696.83
+Staging SRAM, upper    R90       10.08 to 229.85               733.32 to 1,418.81
+``u_march0``           R0        860.16 to 2,594.40            71.82 to 1,648.08
+``u_march1``           R0        2,634.24 to 4,368.48          71.82 to 1,648.08
+``u_march2``           R0        4,408.32 to 6,142.56          71.82 to 1,648.08
+``u_march3``           R0        6,182.40 to 7,916.64          71.82 to 1,648.08
+=====================  ========  ============================  ============================
+
+The west region (the core's first 850.08 um) holds the top's own logic and
+the staging SRAMs. The east region (the last 450.24 um) holds the pixel
+output. The south band below the partitions is 60.48 um tall and the north
+margin above them 18.90 um.
+
+3.2 Top pins
+------------
+
+All of the top's pins are on Metal2, 0.3 um wide and 0.8 um deep, at the
+die edge. Within each group the pins stand in name order, bits counted up,
+from west to east. The next table gives the groups, read from the floorplan
+of orkney run 33, which the pin script places as in orkney run 32.
+
+==========================================================  ======  =====================  =========  ======
+Ports                                                       Edge    x (um)                 Pitch      Count
+==========================================================  ======  =====================  =========  ======
+``m_axi_ar*``, then ``m_axi_r*``                            south   250.1 to 584.2         1.92 um    175
+``clk_lite_out``, ``lite_rst_n``, ``irq``, then             north   250.1 to 820.3         2.88 um    199
+``s_axil_*``, then ``pose_*``
+``pix_*``                                                   north   8,182.1 to 8,345.3     1.92 um    86
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``,             south   4,128.0 to 4,251.8     2.88 um    44
+``scan_in``, then ``scan_out``, bits 0 to 19
+==========================================================  ======  =====================  =========  ======
+
+The AXI4 read, AXI4-Lite and pose pins start 20 um east of the staging
+SRAMs. ``clk`` stands at x = 4,188.48 um, and the other pins of its group
+stand alternately east and west of it in the order listed, 2.88 um apart.
+The exact positions are those of the block's LEF.
+
+3.3 Partition pins
+------------------
+
+The partition's chain pins are on Metal3, 0.8 um deep and 0.3 um wide, and
+its clock, reset and test pins on Metal2. Each chain input on the west edge
+stands at exactly the height of its output twin on the east edge, so
+adjacent partitions join by straight wires across the channel. The next
+table gives the groups in the partition's own coordinates, at the outline
+of march run 9.
+
+=================================================  ======  =========================  =========  ======
+Ports                                              Edge    Position (um)              Pitch      Count
+=================================================  ======  =========================  =========  ======
+``rf_in_*``, then ``px_in_*``                      west    y 658.14 to 918.54         1.68 um    156
+``rf_out_*``, then ``px_out_*``                    east    y 658.14 to 918.54         1.68 um    156
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``,    south   x 850.08 to 884.64         2.88 um    13
+``chain_last``, ``scan_in``, ``scan_out``
+=================================================  ======  =========================  =========  ======
+
+On each edge the fields follow from south to north as ``valid``, ``ready``,
+``kind``, ``tag`` and ``data``, refill chain first. ``clk`` stands at
+x = 867.36 um, with the other pins alternately east and west of it. In the
+top the chain pins lie at y = 729.96 to 990.36 um and the ``clk`` pins at
+x = 1,727.52, 3,501.60, 5,275.68 and 7,049.76 um.
+
+3.4 Keep-outs and routing blockages
+-----------------------------------
+
+The next table lists the keep-outs and blockages of both levels. A hard
+keep-out takes no cell, and a soft one takes only the buffers that repair
+adds on nets between the top's west and east regions.
+
+===============  ===================================================  ===========  =========================================
+Level            Area                                                 Kind         Reason
+===============  ===================================================  ===========  =========================================
+Top              each channel between partitions, full height         hard         channels stay plain
+Top              south band under the partitions                      soft         clock trunk, reset and scan wiring
+Top              north margin above the partitions                    soft         grid ring
+Top, partition   10 um around every macro                             hard         macro halo
+Partition        10 um strip in front of each bank row's pin edge     hard         keeps the pin mouths clear
+Partition        60 um gap between the two banks of each row          hard         logic there would be cut off from the band
+===============  ===================================================  ===========  =========================================
+
+Signal and clock nets of both levels route on Metal2 to Metal5. The
+partition's LEF obstructs its whole outline on every layer it uses, Metal1
+to TopMetal1, so the top routes nothing over a partition but its TopMetal2
+grid. The block's own LEF is obstructed in the same way over the whole
+outline.
+
+3.5 Partition outline
 ---------------------
 
 The partition's outline is computed by the floorplan script from its
@@ -106,60 +270,149 @@ tied pin and each flop at its scan twin's area, since scan is inserted
 later. At 52% utilization that area sets the core. The width and height are
 chosen together so that four partitions in a row, with the top's regions,
 make a strip of 5:1, and two banks with their 60 um gap set the least
-width. The figures of the synthesis behind march run 5 (Orkney-SVR runs)
-are listed in the next table. They move with the RTL.
+width. The next table gives the figures of the current commit's synthesis,
+whose 45,848 cells are those of march run 9.
 
 ============================  ========================  ============================================
 Figure                        Value                     Derivation
 ============================  ========================  ============================================
-Cells, without buffers        793,579 um2               synthesized netlist, ties counted per pin
-Scan allowance                102,724 um2               each flop at its scan twin's area
+Cells, without buffers        700,632 um2               synthesized netlist, ties counted per pin
+Scan allowance                106,251 um2               each flop at its scan twin's area
 Banks                         602,601 um2               four 685.49 x 219.77 um SRAMs
-Core                          1,810.56 x 1,595.16 um    the sum at 52%, strip of 5:1
-Die                           1,815.36 x 1,602.72 um    core with 2.4 um and 3.78 um margins
+Core                          1,729.44 x 1,568.70 um    the sum at 52.0%, strip of 5:1
+Die                           1,734.24 x 1,576.26 um    core with 2.4 um and 3.78 um margins
 ============================  ========================  ============================================
 
 The cell area is about twice the plan's estimate of 0.36 to 0.47 mm2, so
-the partition is 1.82 mm wide rather than 1.45 mm, and the strip grows to
-match. The two north banks stand R0 and the two south banks MX, each pair in
-the middle of its edge with a 60 um gap, so that all pins face the band.
-The chain pins stand at the middle of the band, each input at exactly the
-height of its output twin, and the clock, reset and test pins in the south
-gap.
+the partition is 1.73 mm wide rather than 1.45 mm, and the strip grows to
+match (Orkney-SVR specification, section 12). The two north banks stand R0
+and the two south banks MX, each pair in the middle of its edge with a
+60 um gap, so that all pins face the band.
 
-3.2 Top outline
+3.6 Top outline
 ---------------
 
 The top holds, from west to east, a region of 850 um for its own logic and
-the two staging SRAMs, the four partitions with channels of 40 um, and a
+the two staging SRAMs, the four partitions with channels of 39.84 um, and a
 region of 450 um for the pixel output. The staging SRAMs stand upright
-(R90) against the west edge of the core, one above the other and 40 um
+(R90) against the west edge of the core, one above the other and 36.49 um
 apart, with their pin edges facing east into the region's logic, which
-fills the 620 um east of them; the AXI4 read pins on the south edge and the
-pose and AXI4-Lite pins on the north edge start 20 um east of them. The east region holds the 96-record
-queue (about 0.28 mm2 of cells) and the pixel output's other logic, about
-0.33 mm2, which is 43% of its 450 um by 1,700 um. A south band of 60 um below the
-partitions carries the clock, reset and scan wiring, and a margin of 20 um
-lies above them. With a 10 um margin all round, the die is about 8,780 um
-by 1,720 um, a strip of 5.1:1, against the plan's 7.0 to
-7.5 mm by 1.40 to 1.50 mm. The band and the north margin take only repeaters, and the
-channels take no cell.
+fills the 620 um east of them. The east region holds the 96-record queue
+(about 0.28 mm2 of cells) and the pixel output's other logic, about
+0.33 mm2, which is 44% of its 450 um by 1,656 um. A south band of 60 um
+below the partitions carries the clock, reset and scan wiring, and a margin
+of about 20 um lies above them. With a 10 um margin all round, the die is
+8,377.28 x 1,679.42 um, a strip of 4.99:1, against the plan's 7.0 to 7.5 mm
+by 1.40 to 1.50 mm.
 
-3.3 Power grid
---------------
+4 Power
+=======
 
-The partition's grid has Metal1 rails and TopMetal1 straps, which are its
-supply pins, with Metal5 straps across each bank's Metal4 supply pins. The
-top's own regions have Metal1 rails, TopMetal1 and TopMetal2. Over the
-partitions only TopMetal2 runs, joined to their TopMetal1 pins. Over each
-staging SRAM, TopMetal1 straps at a pitch of 18.9 um cross its Metal4
-supply pins, which run east to west with the macro turned, and join them
-through via stacks.
+4.1 Grid
+--------
 
-4 Clock tree
-============
+The chip connects to the block's VDD and VSS straps on TopMetal2, which are
+its only supply pins. The grid of each level is listed in the next table.
+Pitches are those of one VDD and VSS pair, and the two nets alternate at
+half the pitch.
 
-4.1 Trunk
+=========  ==========  ==========  ========  ========  ==============================================
+Level      Layer       Direction   Width     Pitch     Extent and use
+=========  ==========  ==========  ========  ========  ==============================================
+Top        TopMetal2   horizontal  4.00 um   40.00 um  whole core width, the block's supply pins
+Top        TopMetal1   vertical    2.20 um   37.80 um  the top's own regions
+Top        TopMetal1   vertical    2.20 um   18.90 um  over each staging SRAM, across its Metal4 pins
+Top        Metal1      horizontal  0.44 um   7.56 um   rails of the top's own rows
+Partition  TopMetal1   vertical    2.20 um   37.80 um  whole height, the partition's supply pins
+Partition  Metal5      horizontal  2.00 um   12.00 um  over each bank only, across its Metal4 pins
+Partition  Metal1      horizontal  0.44 um   7.56 um   rails
+=========  ==========  ==========  ========  ========  ==============================================
+
+The top's TopMetal2 straps run from x = 10.08 to 8,366.88 um, the edges of
+the core, 10.08 um inside the die on either side. The first VSS strap spans
+y = 19.34 to 23.34 um and the first VDD strap 39.34 to 43.34 um, 42 VSS and
+41 VDD straps in all (orkney run 33 floorplan, the grid of orkney run 32).
+Over a partition only TopMetal2 runs, joined to the partition's TopMetal1
+straps by vias where they cross. In the partition the first VSS strap stands
+at x = 16.0 um and the first VDD strap at 34.9 um, 45 VDD and 46 VSS straps
+in all (march run 9 outline).
+
+4.2 IR drop
+-----------
+
+The specification's 3% static IR limit per rail is shared between the
+levels, since their drops add. The next table gives each level's share and
+its measured drop.
+
+=========  =======  ==========================  =================================================
+Level      Share    Measured                    Conditions
+=========  =======  ==========================  =================================================
+Partition  2.0%     0.048% (0.57 mV)            march run 9, sign-off, ideal supply at its
+                                                TopMetal1 pins
+Top        1.0%     0.041% (0.49 mV), estimate  orkney run 32, sign-off, each partition as its
+                                                abstract drawing 52.9 mW, ideal supply along
+                                                every TopMetal2 strap
+=========  =======  ==========================  =================================================
+
+Both figures are at the typical corner with the workload's power (224.4 mW
+for the block, orkney run 32). The top's figure holds the whole length of
+every TopMetal2 strap at the supply. The kit has no layer above TopMetal2,
+so the chip can feed the straps only at their west and east ends, reaching
+into the block's 10.08 um margin on TopMetal2. A strap of 4.00 um at 0.0145
+ohm per square is 30.3 ohm over the core's 8,357 um, and each of the 41 VDD
+straps carries about 4.6 mA of the block's 187 mA. Fed at both ends with the
+load spread along it, a strap then drops about 17 mV (1.4%) at the middle,
+and fed at one end about 69 mV (5.8%). This is an estimate by hand, not a
+run. The chip must feed every strap at both ends, and by this estimate the
+top's share of 1.0% is exceeded even then.
+
+5 Clock
+=======
+
+5.1 Clock pin
+-------------
+
+``clk`` enters at the middle of the south edge (section 3.2) and is timed
+with an ``sg13g2_buf_4`` driving it. The figures that the chip's tree must
+meet are given in the next table, from the tap report on the routed top
+and partition with extracted parasitics (orkney run 33, on march run 10).
+
+==============================  ==================  ==================  ==========
+Figure                          Slow                Fast                Limit
+==============================  ==================  ==================  ==========
+Tap arrival at the partitions   1.171 to 1.179 ns   0.545 to 0.549 ns
+Tap spread                      7 ps                4 ps                100 ps
+Insertion delay, latest flop    4.899 ns            2.181 ns            5.1 ns
+Skew over all flops             0.649 ns            0.267 ns            0.7 ns
+Partitions' registers           4.277 to 4.637 ns   1.945 to 2.114 ns
+Top's registers                 4.250 to 4.899 ns   1.914 to 2.181 ns
+==============================  ==================  ==================  ==========
+
+In orkney run 32 the 32 registers behind the split copy of one clock gate
+(``u_pixels.march_cycles``) arrived at 5.39 ns and missed both limits. The
+timing ECO now removes delay stages from every top branch whose latest
+register arrives after the earliest top register plus 0.65 ns, at most
+5.05 ns, on the extracted routed top (four branches in orkney run 33). The
+top's tree is balanced to a target of about 4.4 ns at the slow corner,
+which is the tap arrival plus the partition's register mean of 3.077 ns
+(march run 10). The tap report reads the flow's nominal extraction; the
+sign-off's slow corner scales capacitance by 1.12, so these figures are
+estimates against the sign-off's RC corners.
+
+5.2 Chip tree
+-------------
+
+The block's port budgets count from the mean arrival at its registers,
+about 4.4 ns after the ``clk`` pin at the slow corner. The chip's tree must
+therefore reach the ``clk`` pin earlier than the chip registers that face the
+AXI4 read, pose and compositor ports, by the block's insertion delay. The
+block's delay falls to less than half at the fast corner (2.181 ns latest),
+so the chip's offset must be built to track it, and the chip's hold margin
+on these ports is checked at both corners against the block's timing views.
+The AXI4-Lite master is clocked by ``clk_lite_out``, or by a copy of its
+phase, since the register port's budget counts from that pin.
+
+5.3 Trunk
 ---------
 
 The top's clock tree is built by the clock tree script on every run of the
@@ -168,8 +421,8 @@ finds the ``clk`` port, the four ``march`` instances in order from west to
 east, their ``clk`` pins and the south band below them by query, and places
 the trunk in the band. Every trunk buffer is an ``sg13g2_buf_16``, and every
 segment between two buffers of a level has the same length, at most 500 um.
-The levels are listed in the next table, with the lengths of the current
-floorplan.
+The levels are listed in the next table, with the lengths of the outline of
+orkney run 32.
 
 ==========  =======================================================  =========  ============
 Level       Path                                                     Buffers    Length
@@ -177,9 +430,9 @@ Level       Path                                                     Buffers    
 Root        beside the ``clk`` pin at the middle of the south edge    1
 Stem        root to the centre, below the ``u_march1`` to            1          about 200 um
             ``u_march2`` channel
-Level 1     centre to the ``u_march0``/``u_march1`` and              4 a side   1,850.88 um
+Level 1     centre to the ``u_march0``/``u_march1`` and              4 a side   1,774.08 um
             ``u_march2``/``u_march3`` channels
-Level 2     each level-1 end to the two partition ``clk`` pins       2 a tap    925.44 um
+Level 2     each level-1 end to the two partition ``clk`` pins       2 a tap    887.04 um
 ==========  =======================================================  =========  ============
 
 The level-1 ends lie midway between the two pins that they serve and the
@@ -188,7 +441,7 @@ even though the partitions stand off the die's centre line. Level 1 and
 level 2 run in different rows of the band, because the inner level-2
 branches retrace level 1. A tap drives its partition's ``clk`` pin alone.
 
-4.2 Branches
+5.4 Branches
 ------------
 
 The top's own sinks hang on branches below the trunk, which the tree
@@ -212,15 +465,15 @@ Branch                 Starts at                    Sinks
 ``clock_gates_west``   root                         the clock pins of the west region's gates
 ``clock_gates_east``   root                         the clock pins of the east region's gates
 ``clock_gated``        the ``clk_lite`` clock gate  the register block
-``clock_gated_``\ n     each other clock gate        the gate's registers
+``clock_gated_``\ n    each other clock gate        the gate's registers
 =====================  ===========================  ===============================================
 
 Synthesis adds a clock gate for each group of 8 or more registers on one
 enable, so the top has about 165 gated branches. A gate whose registers lie
-at both ends of the strip is split: a copy beside the far registers takes
-them over on the same enable. A gate that lies more than 400 um from its
-registers moves to them. Gates behind the ``clk_lite`` gate get a tree on
-their own outputs.
+at both ends of the strip is split, and a copy beside the far registers
+takes them over on the same enable. A gate that lies more than 400 um from
+its registers moves to them. Gates behind the ``clk_lite`` gate get a tree
+on their own outputs.
 
 The chain registers are found from the end partitions' chain pins, through
 repeaters and at most one gate of other logic. The clock gates of each
@@ -230,7 +483,7 @@ gates' clock pins, which it takes as sinks. A gate that placement left
 outside both regions hangs on the root through a buffer beside it. Where a
 gate's output also feeds other logic (the ``clk_lite_out`` port buffer), it
 drives one buffer, which feeds that logic and the head of the gated
-registers; otherwise it drives the head alone. The tree builder takes a net
+registers. Otherwise it drives the head alone. The tree builder takes a net
 with a port buffer on it as already built, so the gated registers need that
 head of their own. The staging SRAMs' clock pins join the trunk of the west
 branch just ahead of its head, where the branch's delay stages do not reach
@@ -239,21 +492,21 @@ capture its read data (its clock-to-output is 7.0 ns at the slow corner).
 The far branch exists only when placement leaves registers in the band, the
 channels or the north margin, and the script then warns.
 
-4.3 Balance
+5.5 Balance
 -----------
 
 The tree builder balances each net on its own, and a macro's insertion
 delay only against registers on the same net, so the script runs it on the
 branch heads itself and then balances the branches against the partitions,
 at the slow corner with placement parasitics. The clock wires take 1.2 ohm
-and 0.12 fF a micron there, calibrated to the routed layout: with the
+and 0.12 fF a micron there, calibrated to the routed layout. With the
 platform's clock values (2.49 ohm and 0.145 fF) the top's registers read
 0.57 ns later on average than with extracted parasitics and the taps
 0.30 ns later, so the routed top ran 0.5 to 0.9 ns ahead of the partitions
-(orkney run 30); with the calibrated values its register groups read 0.09 ns
-later on average (-0.07 to +0.27 ns) and the taps 0.02 ns.
+(orkney run 30). With the calibrated values its register groups read
+0.09 ns later on average (-0.07 to +0.27 ns) and the taps 0.02 ns.
 
-A branch's group is the registers below its head; a clock gate on the
+A branch's group is the registers below its head. A clock gate on the
 branch stands for the registers behind it, which arrive a gate and a tree
 later than its clock pin. The target is the partitions' register arrival,
 or the latest group's where that is later, up to 4.5 ns, which leaves the
@@ -261,44 +514,45 @@ insertion delay's limit of 5.1 ns room for the spread inside a branch. A
 group that arrives later than the target is left as it is and reported. A
 partition register counts as its tap's arrival plus the mean arrival of the
 partition's registers from its ``clk`` pin, which the session that writes
-the partition's slow view writes beside it; the view's own clock tree
+the partition's slow view writes beside it. The view's own clock tree
 paths span the earliest and the latest clock pin, the SRAMs' included.
 
 Delay stages (``sg13g2_buf_2``) ahead of the stem move the four taps and
-the chain branches together; the top's own branches hang on the root, ahead
-of them. The branch heads are then balanced together, in rounds of timing:
-one stage ahead of each group short of the target, then in each round as
-many more as its shortfall asks, by the delay that its stages gave it so
-far, until no group asks for more. Last, the registers that still lie more
-than 0.15 ns ahead of the target, such as those beside the gates on a
-gate's output, get stages of their own: ahead of their net's buffer where
-they are its only loads, else on a net split from it. The flow's own call
-of the tree builder then only reports, because a second call in one
-session stops in buffer characterization (CTS-0065).
+the chain branches together, and the top's own branches hang on the root,
+ahead of them. The branch heads are then balanced together, in rounds of
+timing. Each group short of the target gets one stage ahead of it, then in
+each round as many more as its shortfall asks, by the delay that its stages
+gave it so far, until no group asks for more. Last, the registers that
+still lie more than 0.15 ns ahead of the target, such as those beside the
+gates on a gate's output, get stages of their own. These go ahead of their
+net's buffer where they are its only loads, or else on a net split from it.
+The flow's own call of the tree builder then only reports, because a second
+call in one session stops in buffer characterization (CTS-0065).
 
 Inside the partition the tree builder balances each gated net on its own,
 which left the registers behind its 160 clock gates from 2.63 to 3.18 ns at
 the slow corner (march run 7). After the tree, each gate's registers form a
 group, and the registers on no gate another, and every group ahead of the
 latest one gets delay stages at its gate's clock pin, or at the leaf
-buffers of the free registers, in three rounds of timing
-(``flow/march/balance_gates.tcl``).
+buffers of the free registers, in three rounds of timing. The partition's
+registers then arrive at 2.865 to 3.242 ns from its ``clk`` pin at the slow
+corner and 1.315 to 1.495 ns at the fast one (march run 9).
 
-4.4 Routing layers
+5.6 Routing layers
 ------------------
 
 Clock nets keep the signal layers, Metal2 to Metal5, and the trunk runs in
 the south band on them. Given TopMetal1 and TopMetal2 for clock nets, the
 global router routed all trunks but one on the signal layers anyway and
 also took 17 signal nets above Metal5 (orkney run 27), so the clock layers
-were brought down to the signal layers' range. The trunk's 18 nets (root,
-centre, level 1 and level 2) route at twice the width and spacing of the
-default rule: at the default rule every east segment ran 8 to 33 ps slower
-than its west twin on the same layer, from its neighbours' coupling, and
-the taps spread by 149 ps (orkney run 31); with the rule, by 12 ps (orkney
-run 32).
+were brought down to the signal layers' range. This misses the plan's
+trunk on TopMetal2. The trunk's 18 nets (root, centre, level 1 and level 2)
+route at twice the width and spacing of the default rule. At the default
+rule every east segment ran 8 to 33 ps slower than its west twin on the same
+layer, from its neighbours' coupling, and the taps spread by 149 ps (orkney
+run 31). With the rule they spread by 12 ps (orkney run 32).
 
-4.5 Tap report
+5.7 Tap report
 --------------
 
 The tap report times the routed top and the routed partition with their
@@ -306,7 +560,7 @@ extracted parasitics, at the slow and the fast corner, in one session for
 each level and corner. A partition register's arrival is its tap's arrival
 in the top plus its arrival inside the partition from its ``clk`` pin, with
 the tap's slew at that pin. The items and limits are listed in the next
-table, all from the Orkney-SVR specification.
+table, all of them the specification's.
 
 =================  ======  ==================================================================
 Item               Limit   Measured as
@@ -323,3 +577,135 @@ pairs, which is the stricter reading. The report ends in ``PASS`` or
 view, a session that fails and a figure that cannot be read all give
 ``FAIL``. Timed with placement parasitics instead, for a trial, the report
 always ends in ``FAIL``.
+
+6 Resets
+========
+
+The block has two resets, both active low and asserted asynchronously at
+their pins. Each is released through a 2-stage synchronizer on ``clk`` in the
+top, and the core reset is retimed once more in each partition, so the chip
+may release them at any time. The minimum lengths are listed in the next
+table (Orkney-SVR interface, section 6.1).
+
+==============  ============================  ===================================================
+Reset           Minimum length                Reason
+==============  ============================  ===================================================
+``rst_n``       4 ``clk`` cycles              reaches the partitions' retiming flops and the divider
+``lite_rst_n``  8 ``clk`` cycles              2-stage synchronizer, 2-cycle delay, one ``clk_lite`` edge
+both            8 ``clk`` cycles              as the longer one
+==============  ============================  ===================================================
+
+``rst_n`` is also the reset of the AXI4 read interface and must be shared
+with the memory fabric, so that no read data of an old burst arrives after
+it. ``clk`` must run during either reset. ``clk_lite_out`` keeps running
+through either reset alone, stops low while both are asserted, and has its
+first rising edge at the fourth ``clk`` edge after the later release. No port
+accepts a transfer while the logic behind it is in reset.
+
+7 Test
+======
+
+7.1 Modes
+---------
+
+Scan shift runs at 25 MHz (40 ns) with ``test_mode`` and ``scan_en`` high.
+``test_mode`` bypasses the ``clk_lite`` divider, so every flop shifts on
+``clk``, and drives every internal asynchronous reset from its pin, past the
+synchronizers and the partitions' retiming flops. Both resets must
+therefore be held high while shifting, or the chains are cleared. In
+functional mode ``test_mode`` and ``scan_en`` must be low. SRAMs are not on
+the chains and their BIST inputs are tied inactive inside the block.
+
+7.2 Chains
+----------
+
+The block has 20 chains, each from ``scan_in[k]`` to ``scan_out[k]``, and
+no chain crosses a partition boundary. Chains are stitched from Q to the
+next flop's scan input, so none is inverted, and each ends on a flop with an
+asynchronous reset, so that ``scan_out`` is known from reset on. The chains
+are listed in the next table.
+
+=========================  =================  ==================  ============================================
+Chains                     Level              Flops               Order
+=========================  =================  ==================  ============================================
+0 to 3                     top                see below           ``clk_lite`` flops first, then ``clk`` flops
+                                                                  from west to east, one lockup latch
+4p + 4 to 4p + 7           ``u_march``\ p     1,831, 1,829,       from west to east across the partition
+                                              1,831, 1,829
+=========================  =================  ==================  ============================================
+
+The partition's lengths were counted from the chain list that the stitch
+script wrote for the current commit's placement (march run 10). Its netlist
+is that of march run 9, and it puts 7,320 flops on the four chains with no
+lockup latch. The stitch orders the flops in a serpentine over bands that
+run across the short side of the outline, and cuts the order into four equal
+parts, with one more flop where a part would end on a synchronizer's first
+stage. The top's chains take its own flops in the same way, about 1,560 each
+for the 6,240 flops of the current commit's synthesis (6,239 registers in
+orkney run 32). The top's chain list is written at its placement and was not
+read for this document. A lockup latch (``sg13g2_dllrq_1``) stands where the
+``clk_lite`` flops meet the ``clk`` flops, and it takes no shift cycle. The
+scan shift simulation traced and shifted all 20 chains of orkney run 32 and
+passed.
+
+The longest chain sets the shift length at 1,831 cycles, which is 73.2 us at
+25 MHz.
+
+8 Estimates and checks
+======================
+
+Figures that rest on an abstract model are estimates. These are the top's
+sign-off slack, which times each partition by its Liberty view, and the
+top's power and IR drop, which take each partition as a block drawing its
+own run's power. Placed figures rest on placement parasitics and are
+estimates as well. Flat timing and the tap report time the netlists of both
+levels with extracted parasitics and are not estimates. They read the
+flow's one extraction at both corners, where sign-off extracts each corner
+with rules about 11% above and below nominal. Power and IR drop are computed
+at the typical corner only. The SRAM's fast view is
+characterized at -55 C, not at the cells' -40 C.
+
+The checks behind this document are the sign-off runs of march run 9 and
+orkney run 32, the tap report and flat timing of orkney run 32, and the
+scan shift simulations of both runs and the four-state reset simulation of
+orkney run 32. Section 5.1 takes the tap report of orkney run 33 on march
+run 10, the layout of the hand-off; the other figures were not yet
+brought up to those runs, whose sign-off is recorded in runs/signoff.csv.
+The block has not
+been placed in a chip, the chip's tree has not been timed against it, and
+the drop along the TopMetal2 straps with the supply at their ends
+(section 4.2) has not been analysed.
+
+9 Hand-off views
+================
+
+``make handoff`` writes the views of both levels into ``build/handoff/``
+from their finished databases, and fails if any input is missing or any
+view cannot be written or checked. The views are listed in the next table,
+where LEVEL is ``orkney`` or ``march``, CORNER is ``slow``, ``typ`` or
+``fast`` and MODE is ``func`` or ``shift``.
+
+============================  ========================================================================
+File                          Content
+============================  ========================================================================
+``orkney.gds``                layout of the block, with the routed partition in its four ``march``
+                              placements, checked against ``march.gds`` layer by layer
+``march.gds``                 layout of the partition alone
+``LEVEL.lef``                 abstract with pins and every occupied layer obstructed over the outline
+``LEVEL_CORNER.lib``          timing view, written in a session with that corner alone and no driving
+                              cell on ``clk``
+``LEVEL.v``                   gate netlist without supply pins, fill, decap and tap cells
+``LEVEL_power.v``             gate netlist with supply pins
+``LEVEL_CORNER.spef``         parasitics of the routed database, from the flow's nominal rules scaled
+                              by 1.11 at the slow corner and 0.89 at the fast one
+``LEVEL_MODE.sdc``            constraints of the mode with every budget resolved, so that no file
+                              is sourced
+``LEVEL_port_budgets.txt``    input and output delay of every port in each mode, with its reference
+                              register and that register's clock arrival at each corner
+``orkney_tap_report.txt``     tap spread, insertion delay and skew at the slow and fast corners
+``MANIFEST.txt``              size, SHA-256 and run of every file, and the commit that built them
+============================  ========================================================================
+
+The manifest names the runs whose databases the views come from (march
+run 10 and orkney run 33). The figures in this document are those of march
+run 9 and orkney run 32, except section 5.1.

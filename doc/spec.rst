@@ -593,3 +593,28 @@ per partition at ``L`` steps each therefore takes about ``R * L`` cycles after
 its refill. For full-length rays (``L = 1,024``, ``R = 640``) that is 655,360
 cycles, so the four partitions retire 4,000 steps per 1,000 cycles less the fill
 and drain. The specification's limit is 3,950.
+
+12 Size
+=======
+
+The partition is estimated at about 17,000 cells and four SRAMs, the top at
+about 12,000 cells and two SRAMs, and the unique logic at about 29,000
+cells, with 8 rays in flight. The measured cells at ``RAYS = 8`` are given
+in the next table, from the synthesis of the current commit. The synthesized
+counts include the buffers that the floorplan removes.
+
+================  ========  ============  ===============
+Level             Estimate  Synthesized   Without buffers
+================  ========  ============  ===============
+Partition         17,000    45,848        37,650
+Top, own cells    12,000    18,695        17,111
+Unique logic      29,000    64,543        54,761
+Design as placed  80,000    202,087       167,711
+================  ========  ============  ===============
+
+The partition's netlist is that of march run 9, and the top's has 35 cells
+more than orkney run 32. The unique logic is about 2.2 times the estimate,
+because most of it works per step rather than per slot, and ``RAYS`` changes the partition by about 2% of its
+compute core per slot. ``RAYS`` stays at 8. The measurements and the
+workload at other sizes are recorded in the size record of the Orkney-SVR
+runs (Size of both levels at 8 rays in flight).
