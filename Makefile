@@ -236,3 +236,17 @@ signoff: layout
 
 clean:
 	rm -rf $(BUILD)/march $(BUILD)/orkney $(STAMPS) $(BUILD)/signoff_ci $(BUILD)/checks
+
+# ============================================================================
+#  Hand-off views
+# ============================================================================
+# Built from both levels' finished databases as they stand. The target has
+# no prerequisite, because the stage stamps hash NUM_CORES and would
+# rebuild the layout. The script fails on any missing input instead.
+.PHONY: handoff
+HANDOFF_RUN_MARCH  ?=
+HANDOFF_RUN_ORKNEY ?=
+
+handoff:
+	NUM_CORES=$(NUM_CORES) HANDOFF_RUN_MARCH=$(HANDOFF_RUN_MARCH) \
+	  HANDOFF_RUN_ORKNEY=$(HANDOFF_RUN_ORKNEY) bash scripts/handoff.sh

@@ -696,8 +696,8 @@ File                          Content
                               cell on ``clk``
 ``LEVEL.v``                   gate netlist without supply pins, fill, decap and tap cells
 ``LEVEL_power.v``             gate netlist with supply pins
-``LEVEL_CORNER.spef``         parasitics of the routed database, from the flow's nominal rules scaled
-                              by 1.11 at the slow corner and 0.89 at the fast one
+``LEVEL_CORNER.spef``         parasitics of the routed database, from the flow's nominal rules,
+                              with capacitance x1.12 at slow, x0.88 at fast
 ``LEVEL_MODE.sdc``            constraints of the mode with every budget resolved, so that no file
                               is sourced
 ``LEVEL_port_budgets.txt``    input and output delay of every port in each mode, with its reference

@@ -35,3 +35,4 @@ orkney_30,orkney,6_final,0.907,,0.042,0,0,,orkney_25_upright_srams.rst
 orkney_31,orkney,6_final,-0.279,-0.452,,0,0,,orkney_31_balanced_tree.rst
 orkney_32,orkney,6_final,-0.045,-0.045,-0.050,0,0,,orkney_31_balanced_tree.rst
 march_10,march,6_final,0.076,0.000,0.042,0,0,,march_10_eco.rst
+orkney_33,orkney,6_final,0.476,0.000,0.040,0,0,,orkney_33_eco.rst

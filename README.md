@@ -8,22 +8,22 @@ the shaded terrain layer to the display compositor, eight pixels per beat.
 The design has one top level (`orkney`), four placements of the hardened
 `march` partition and 18 two-port 512 x 32 SRAMs.
 
-![Routed march partition](runs/march.png)
+![Routed top with its four partitions and 18 SRAMs, orkney run 33](runs/orkney_routed.png)
 
 **Status: not signed off.** Both levels carry scan (20 chains) and clock
-gates and are routed to GDS, and each has a whole sign-off run on record
-(runs/signoff.csv). The `march` partition (march run 9) reads OPEN: every
-check passes but setup, on one endpoint by 0.151 ns, through a chain of 22
-buffers that repair strung on the path. The top (orkney run 32) routes with
-no DRC marker and no antenna violation; its whole sign-off run reads
-FAIL: a setup miss that the pending list did not yet hold when it started
-(it does now, and the slack check alone then reads OPEN), and levels OPEN
-through the partition. Its misses: one scan hop's hold (0.050 ns at the slow
-corner), one clock gate enable's setup (0.045 ns), and the clock skew
-across both levels (1.186 ns against 0.7 at the slow corner) and insertion
-delay (5.397 ns against 5.1), both through one group of 32 registers that
-arrives 0.5 ns after all others. Every open item stands in
-`signoff/pending`, and runs/ describes each.
+gates, are routed to GDS through the timing ECO stage, and each has a whole
+sign-off run on record (runs/signoff.csv). The `march` partition (march run
+10) passes every check of its whole run but `record`, which compared the
+run's figures with the previous run's rows of runs/signoff.csv; the rows
+now hold run 10's figures. The top (orkney run 33) passes setup and hold in
+both modes at every corner, the tap report (skew 0.649 ns, insertion
+4.899 ns at the slow corner), flat timing and every other own script. Its
+whole run reads FAIL on three checks: one antenna net at a ratio of 205.7
+against 200 (u_view.product[9]), which the ECO's antenna repair left and
+which was listed only after the run started; `levels`, because the
+partition's report read FAIL on `record`; and its own `record`, whose rows
+now hold run 33's figures. DRC, LVS, slack, power and IR pass. Every open item stands in `signoff/pending`,
+and runs/ describes each.
 
 RTL freeze: the RTL is frozen at the commit that declares it in runs/README.rst
 (section "RTL freeze"). From then on an RTL change needs a reason from a
@@ -32,55 +32,60 @@ report, a review or a failing test.
 ## Targets and results
 
 The next table gives the specification's targets against what has been
-measured. Partition figures come from its sign-off run on the routed
-layout with extracted parasitics (march run 9). Routed top figures come
-from orkney run 32 with extracted parasitics; the sign-off times the top by
-the partition's timing views, and the flat timing script times both levels'
-netlists together. Placed figures rest on placement parasitics and are
-estimates.
+measured. Partition figures come from the whole sign-off run of march run
+10 on the routed layout with extracted parasitics (commit e87dc7c for the
+flow, the layout built from the RTL of 4e1512f). Routed top figures come
+from orkney run 33 with extracted parasitics, by the same commit; the
+sign-off times the top by the partition's timing views, and the flat timing
+script times both levels' netlists together. The tap report and flat timing
+read the flow's nominal extraction at both corners.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| March throughput (`bench_steps_per_kcycle`) | at least 3,950 | 3,972 | bench `+test=workload`, dfda74e |
-| Image against the reference model | every pixel, once | exact in all 10 cases | bench, 8 of 8 runs pass, dfda74e |
-| Coverage, lines and branches | 90% | march 99.83 / 99.66%, top 99.62 / 99.51% | `signoff --only coverage`, dfda74e |
-| Mutants caught | 85% all, 70% control | march 26/30, 16/20; top 26/30, 18/20 | `signoff --only mutants`, dfda74e |
-| Partition setup, routed, slow, func | 0 ns | -0.151 ns (1 endpoint), **miss** | march run 9, sign-off |
-| Partition hold, routed, both modes and corners | 0 ns | +0.061 ns | march run 9, sign-off |
-| Partition slew | 1 ns | met | march run 9, sign-off |
-| Partition DRC, LVS, antennas, grid, equivalence, RTL match, crossings, gatesim | clean | all pass | march run 9, sign-off |
-| Partition static IR drop | 2.0% (its share of 3%) | 0.048% (0.57 mV), ideal supplies at its TopMetal1 pins | march run 9, sign-off |
-| Partition power, workload | | 52.9 mW | march run 9, sign-off |
-| Partition clock latency, skew | | 3.17 ns, 0.37 ns | march run 9, sign-off |
-| Partition hold buffers | at most 10% of cell area | 9.09% | `scripts/hold_share.tcl`, march run 9 |
-| Partition scan shift, 4 chains | every chain | pass | `scripts/scan_shift.sh march`, march run 9 |
-| Partition outline, utilization | 52% at start | 1,734 x 1,576 um (2.73 mm2); 53.8% placed, 61.9% routed | `scripts/check_utilization.tcl`, march run 9 |
-| Top worst setup, placed, slow, func, 5% OCV | at least -0.43 ns | +0.155 ns, no failing endpoint | orkney run 25 (estimate), 6b4a7b9 |
-| Top outline | 5:1 strip | 8,377 x 1,679 um (14.07 mm2), 4.99:1 | orkney run 32 |
-| Channels | at most 40 um | partitions 39.8 um, staging SRAMs 36.5 um | `scripts/check_utilization.tcl`, orkney run 32 |
-| Top global and detailed routing | no overflow, no marker | no overflow; no DRC marker, no antenna violation | orkney run 32 |
-| Tap spread | 100 ps | 12 ps slow, 8 ps fast | tap report, orkney run 32, extracted |
-| Clock insertion delay | 5.1 ns | 5.397 ns slow, **miss**; 2.381 ns fast | tap report, orkney run 32, extracted |
-| Clock skew, all flops of both levels | 0.7 ns | 1.186 ns slow, **miss**; 0.471 ns fast | tap report, orkney run 32, extracted |
-| Partition hops, flat, both modes and corners | met | all 18 hops met | `scripts/flat_timing.tcl`, orkney run 32 |
-| Flat timing, whole design | met | setup +0.024 ns; hold -0.050 ns slow, -0.026 ns fast on one scan hop, **miss** | `scripts/flat_timing.tcl`, orkney run 32 |
-| Top hold buffers | at most 10% of cell area | 8.98% | `scripts/hold_share.tcl`, orkney run 32 |
-| Top signal layers | at or below Metal5 | none above Metal5, none over a partition | `scripts/check_layers.tcl`, orkney run 32 |
-| Clock trunk on TopMetal2 | plan | on Metal3, at twice the width and spacing, **miss** | orkney run 32 |
-| Four-state reset simulation | no unknown control output | pass | `scripts/reset_xprop.sh`, orkney run 32 |
-| Scan shift simulation, top | every chain | pass, 20 chains | `scripts/scan_shift.sh`, orkney run 32 |
-| Reset crossings | synchronized release | pass | sign-off crossings, orkney run 32 |
-| Top setup, hold by the partition's views, both modes, all corners | 0 ns | setup -0.045 ns at func slow (one clock gate enable), hold -0.050 ns at slow and -0.001 ns at typical, both modes (one scan hop), **miss**; fast corner met | sign-off, orkney run 32 |
-| Top power, workload; static IR drop | 1.0% (top share) | 224.4 mW with each partition at its own run's 52.9 mW; IR 0.041% (0.49 mV) | sign-off, orkney run 32 |
-| Top DRC, LVS, equivalence, RTL match, gatesim, grid, antennas | clean | all pass; the whole run reads FAIL (slack) and levels OPEN | sign-off, orkney run 32, runs/signoff.csv |
+| March throughput (`bench_steps_per_kcycle`) | at least 3,950 | 3,972 | bench `+test=workload`, 4e1512f |
+| Image against the reference model | every pixel, once | exact in all cases | bench, 11 of 11 items, 4e1512f |
+| Coverage, lines and branches | 90% | pass at both levels | `signoff --only coverage`, CI of e87dc7c |
+| Mutants caught | 85% all, 70% control | pass at both levels | `signoff --only mutants`, CI of e87dc7c |
+| Partition setup, routed, both modes, all corners | 0 ns | +0.076 ns (func slow, an input port's budget path) | march run 10, sign-off |
+| Partition hold, routed, both modes, all corners | 0 ns | +0.042 ns (fast, SRAM data input) | march run 10, sign-off |
+| Partition slew, capacitance, fanout | 1 ns, Liberty, 8 | met | march run 10, sign-off |
+| Partition DRC, LVS, antennas, grid, equivalence, RTL match, crossings, gatesim | clean | all pass | march run 10, sign-off |
+| Partition static IR drop | 2.0% (its share of 3%) | pass, ideal supplies at its TopMetal1 pins | march run 10, sign-off |
+| Partition power, workload | | 52.9 mW | march run 10, sign-off |
+| Partition hold buffers | at most 10% of cell area | 9.10% | `scripts/hold_share.tcl`, march run 10 |
+| Partition scan shift, 4 chains | every chain | pass | `scripts/scan_shift.sh march`, march run 10 |
+| Partition outline | 2,750,000 um2 at most | 2,733,600 um2 (1,734 x 1,576 um) | march run 10, sign-off goals |
+| Top outline | 5:1 strip, 14,150,000 um2 at most | 8,377 x 1,679 um (14.07 mm2), 4.99:1 | orkney run 33 |
+| Channels | at most 40 um | partitions 39.8 um, staging SRAMs 36.5 um | `scripts/check_utilization.tcl`, orkney run 33 |
+| Tap spread | 100 ps | 7 ps slow, 4 ps fast | tap report, orkney run 33, extracted |
+| Clock insertion delay | 5.1 ns | 4.899 ns slow, 2.181 ns fast | tap report, orkney run 33, extracted |
+| Clock skew, all flops of both levels | 0.7 ns | 0.649 ns slow, 0.267 ns fast | tap report, orkney run 33, extracted |
+| Partition hops, flat, both modes and corners | met | all 18 hops met | `scripts/flat_timing.tcl`, orkney run 33 |
+| Flat timing, whole design | met | setup +0.191 ns, hold +0.005 ns (fast), both modes | `scripts/flat_timing.tcl`, orkney run 33 |
+| Top setup and hold by the partition's views, both modes, all corners | 0 ns | setup +0.476 ns (func slow), hold +0.040 ns (fast), both modes | sign-off, orkney run 33 |
+| Top hold buffers | at most 10% of cell area | 9.55% | `scripts/hold_share.tcl`, orkney run 33 |
+| Top signal layers | at or below Metal5 | none above Metal5, none over a partition | `scripts/check_layers.tcl`, orkney run 33 |
+| Clock trunk on TopMetal2 | plan | on Metal3, at twice the width and spacing, **miss** | orkney run 33 |
+| Top antennas | ratio 200 | one net at 205.7, **miss** | sign-off, orkney run 33 |
+| Four-state reset simulation | no unknown control output | pass | `scripts/reset_xprop.sh`, orkney run 33 |
+| Scan shift simulation, top | every chain | pass, 20 chains | `scripts/scan_shift.sh`, orkney run 33 |
+| Top power, workload; static IR drop | 1.0% (top share) | 224.4 mW; IR pass, ideal supplies at the TopMetal2 pins | sign-off, orkney run 33 |
+| Top DRC, LVS, equivalence, RTL match, gatesim, grid, crossings | clean | all pass; the whole run reads FAIL (antenna, levels, record) | sign-off, orkney run 33, runs/signoff.csv |
 
-The partition's setup miss is a chain of 22 buffers that repair at global
-routing strung on one path; its removal by an ECO on the routed database is
-not written yet (runs/march_09_balanced.rst). The top's clock tree is
-balanced on placement parasitics calibrated to the routed layout; the skew
-and insertion misses come from one group of 32 registers that routes
-0.83 ns later than estimated, and the other top misses are described in
-runs/orkney_31_balanced_tree.rst.
+The partition's chain of 22 rebuffer cells is gone: the ECO stage removes
+every chain of three or more by name and repairs on extracted parasitics
+(runs/march_10_eco.rst). At the top the same stage trims the delay stages
+of the four branches that routed late, which brought skew and insertion
+delay within the limits, and the registered carry closed the counter's
+enable (runs/orkney_33_eco.rst).
+
+## Release 1.0
+
+The release is not made. It needs one `make signoff` from an empty build
+folder at the release commit, `signoff run signoff/NAME.toml --release` at
+both levels and `make handoff`, which take longer than the runs recorded
+here. Runs 10 and 33 were built with this commit's flow from an empty build
+folder, stage by stage, and the hand-off views were written from them.
 
 ## Using it
 
@@ -124,3 +129,33 @@ both levels to GDS and runs the whole sign-off and the project's scripts
 | `scripts/` | own checks and flow helpers |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table and run records |
+
+## Hand-off views
+
+`make handoff` writes the views that chip integration takes into
+`build/handoff/`, from the finished databases (6_final) of both levels, so
+`make layout` must have run first. The target depends on no other target.
+It fails when an input is missing or a view cannot be written or checked,
+and writes the manifest only when every view is complete. The run of each
+level is taken from its last row in runs/runs.csv unless `HANDOFF_RUN_MARCH`
+or `HANDOFF_RUN_ORKNEY` names it.
+
+The files are listed in the next table, where LEVEL is `orkney` or `march`,
+CORNER is `slow`, `typ` or `fast` and MODE is `func` or `shift`.
+
+| File | Content |
+|---|---|
+| `orkney.gds` | Layout of the top with the routed partition in its four `march` placements, checked against `march.gds` layer by layer. |
+| `march.gds` | Layout of the routed partition alone. |
+| `LEVEL.lef` | Abstract with pins and with every occupied layer obstructed across the outline, the partition's being the one that the top was built with. |
+| `LEVEL_CORNER.lib` | Timing view, written in a session with that corner alone, with no driving cell on `clk` and no generated clock, so that the AXI4-Lite ports take their arcs from `clk`. |
+| `LEVEL.v`, `LEVEL_power.v` | Netlist without and with supply pins, in which fill, decap and tap cells are left out. |
+| `LEVEL_CORNER.spef` | Parasitics extracted from the routed database by the flow's rules, which the kit gives at nominal only, with capacitance scaled by 1.12 at slow and 0.88 at fast, as in the sign-off's RC corners. |
+| `LEVEL_MODE.sdc` | Constraints of the mode as sign-off reads them, written back with every budget resolved, so that no file is sourced. |
+| `LEVEL_port_budgets.txt` | Input and output delays of every port in each mode, with the clock and the reference register, and that register's clock arrival at each corner. |
+| `orkney_tap_report.txt` | Output of `make clock-report`: tap spread, insertion delay and skew at the slow and fast corners, with its verdict. |
+| `MANIFEST.txt` | Size, SHA-256 and run of every file, and the commit that built them, with a flag when the working tree differed from it. |
+
+Every written constraint file is read back in a fresh session, must give
+the same slacks and must write back unchanged. Session logs stay in
+`build/handoff/logs/` and are not part of the hand-off.
