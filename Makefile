@@ -226,12 +226,28 @@ clock-report:
 	TOP_RESULTS=$(call results,orkney) MARCH_RESULTS=$(call results,march) NUM_CORES=$(NUM_CORES) \
 	  $(OPENROAD) scripts/clock_report.tcl
 
-# Every part runs, so that one miss does not hide the others
-signoff: layout
+# Every part runs, so that one miss does not hide the others. The
+# partition's sign-off runs while the top is built, and the top's after it,
+# because its levels check reads the partition's report. The project's
+# checks run beside the top's sign-off. Neither make call runs in parallel,
+# because the flow's own targets (do-finish do-gds) must run in order.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 6
+SIGNOFF_LOGS  := $(BUILD)/signoff_logs
+
+signoff:
+	$(MAKE) --no-print-directory finish-march views-march MARCH_VIEWS_STAGE=6_final
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(SIGNOFF) run signoff/march.toml  || status=1; \
-	$(SIGNOFF) run signoff/orkney.toml || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(SIGNOFF) run signoff/march.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) >$(SIGNOFF_LOGS)/march.log 2>&1 & march=$$!; \
+	$(MAKE) --no-print-directory finish-orkney MARCH_VIEWS_STAGE=6_final || status=1; \
+	wait $$march || status=1; \
+	tail -n 3 $(SIGNOFF_LOGS)/march.log; \
+	$(MAKE) --no-print-directory -k checks >$(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
+	$(SIGNOFF) run signoff/orkney.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/orkney.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	wait $$checks || status=1; \
+	grep -E 'PASS|FAIL|Error' $(SIGNOFF_LOGS)/checks.log | tail -n 40; \
 	exit $$status
 
 clean:

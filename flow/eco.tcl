@@ -225,8 +225,12 @@ proc route {} {
 }
 route
 
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas
+# Diodes go on every net within 10% of the ratio limit, because each
+# reroute after a repair moves wires on nets near the limit: without a
+# margin three rounds left u_view.product[9] at 205.7 against 200
+# (orkney run 33).
+for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
+  repair_antennas -ratio_margin 10
   route
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
