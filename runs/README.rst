@@ -34,6 +34,11 @@ area_um2    design area at global placement, macros included
 record      the run's record
 ==========  ===============================================================
 
+March run 11 and orkney run 35 are the build of Release 1.0, one
+``make signoff`` with the release bars from an empty build folder
+(release_1_0.rst); their figures come from that run's sign-off and the
+project's checks.
+
 The worst paths and pictures of the placed levels are in this folder as
 well (worst_paths_march.txt, worst_paths_orkney.txt, march.png,
 orkney.png).

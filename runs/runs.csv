@@ -37,3 +37,5 @@ orkney_32,orkney,6_final,-0.045,-0.045,-0.050,0,0,,orkney_31_balanced_tree.rst
 march_10,march,6_final,0.076,0.000,0.042,0,0,,march_10_eco.rst
 orkney_33,orkney,6_final,0.476,0.000,0.040,0,0,,orkney_33_eco.rst
 orkney_34,orkney,5_2_route trial,,,,0,0,,orkney_34_trunk_layers.rst
+march_11,march,6_final,0.076,0.000,0.042,0,0,,release_1_0.rst
+orkney_35,orkney,6_final,0.476,0.000,0.040,0,0,,release_1_0.rst

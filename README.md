@@ -8,22 +8,19 @@ the shaded terrain layer to the display compositor, eight pixels per beat.
 The design has one top level (`orkney`), four placements of the hardened
 `march` partition and 18 two-port 512 x 32 SRAMs.
 
-![Routed top with its four partitions and 18 SRAMs, orkney run 33](runs/orkney_routed.png)
+![Routed top with its four partitions and 18 SRAMs, orkney run 35](runs/orkney_routed.png)
 
-**Status: not signed off.** Both levels carry scan (20 chains) and clock
-gates, are routed to GDS through the timing ECO stage, and each has a whole
-sign-off run on record (runs/signoff.csv). The `march` partition (march run
-10) passes every check of its whole run but `record`, which compared the
-run's figures with the previous run's rows of runs/signoff.csv; the rows
-now hold run 10's figures. The top (orkney run 33) passes setup and hold in
-both modes at every corner, the tap report (skew 0.649 ns, insertion
-4.899 ns at the slow corner), flat timing and every other own script. Its
-whole run reads FAIL on three checks: one antenna net at a ratio of 205.7
-against 200 (u_view.product[9]), which the ECO's antenna repair left and
-which was listed only after the run started; `levels`, because the
-partition's report read FAIL on `record`; and its own `record`, whose rows
-now hold run 33's figures. DRC, LVS, slack, power and IR pass. Every open item stands in `signoff/pending`,
-and runs/ describes each.
+**Status: Release 1.0, SIGNOFF PASS at both levels, one plan item open.**
+Release 1.0 is commit e555555. One `make signoff` with the release bars,
+from an empty build folder in a fresh clone of that commit, rebuilt both
+levels to GDS and gave SIGNOFF PASS at `march` (march run 11) and at
+`orkney` (orkney run 35), and every project check passed
+(runs/release_1_0.rst). One item of the plan is not met and stands in
+`signoff/pending`: the clock trunk runs on Metal3 at twice the width and
+spacing, where the specification's floorplan asks for TopMetal1 and
+TopMetal2. A trial routed it on TopMetal2 without a signal above Metal5
+(runs/orkney_34_trunk_layers.rst), but the method is not yet in the flow.
+The design is therefore not fully signed off against its specification.
 
 RTL freeze: the RTL is frozen at the commit that declares it in runs/README.rst
 (section "RTL freeze"). From then on an RTL change needs a reason from a
@@ -31,61 +28,69 @@ report, a review or a failing test.
 
 ## Targets and results
 
-The next table gives the specification's targets against what has been
-measured. Partition figures come from the whole sign-off run of march run
-10 on the routed layout with extracted parasitics (commit e87dc7c for the
-flow, the layout built from the RTL of 4e1512f). Routed top figures come
-from orkney run 33 with extracted parasitics, by the same commit; the
-sign-off times the top by the partition's timing views, and the flat timing
-script times both levels' netlists together. The tap report and flat timing
-read the flow's nominal extraction at both corners.
+The next table gives the specification's targets against the release run.
+Partition figures come from the sign-off of march run 11 and top figures
+from the sign-off of orkney run 35, both on the routed layout with
+extracted parasitics and 5% OCV, built at commit e555555. The sign-off times
+the top by the partition's timing views. The flat timing script times both
+levels' netlists together, and it and the tap report read the flow's
+nominal extraction at both corners.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| March throughput (`bench_steps_per_kcycle`) | at least 3,950 | 3,972 | bench `+test=workload`, 4e1512f |
-| Image against the reference model | every pixel, once | exact in all cases | bench, 11 of 11 items, 4e1512f |
-| Coverage, lines and branches | 90% | pass at both levels | `signoff --only coverage`, CI of e87dc7c |
-| Mutants caught | 85% all, 70% control | pass at both levels | `signoff --only mutants`, CI of e87dc7c |
-| Partition setup, routed, both modes, all corners | 0 ns | +0.076 ns (func slow, an input port's budget path) | march run 10, sign-off |
-| Partition hold, routed, both modes, all corners | 0 ns | +0.042 ns (fast, SRAM data input) | march run 10, sign-off |
-| Partition slew, capacitance, fanout | 1 ns, Liberty, 8 | met | march run 10, sign-off |
-| Partition DRC, LVS, antennas, grid, equivalence, RTL match, crossings, gatesim | clean | all pass | march run 10, sign-off |
-| Partition static IR drop | 2.0% (its share of 3%) | pass, ideal supplies at its TopMetal1 pins | march run 10, sign-off |
-| Partition power, workload | | 52.9 mW | march run 10, sign-off |
-| Partition hold buffers | at most 10% of cell area | 9.10% | `scripts/hold_share.tcl`, march run 10 |
-| Partition scan shift, 4 chains | every chain | pass | `scripts/scan_shift.sh march`, march run 10 |
-| Partition outline | 2,750,000 um2 at most | 2,733,600 um2 (1,734 x 1,576 um) | march run 10, sign-off goals |
-| Top outline | 5:1 strip, 14,150,000 um2 at most | 8,377 x 1,679 um (14.07 mm2), 4.99:1 | orkney run 33 |
-| Channels | at most 40 um | partitions 39.8 um, staging SRAMs 36.5 um | `scripts/check_utilization.tcl`, orkney run 33 |
-| Tap spread | 100 ps | 7 ps slow, 4 ps fast | tap report, orkney run 33, extracted |
-| Clock insertion delay | 5.1 ns | 4.899 ns slow, 2.181 ns fast | tap report, orkney run 33, extracted |
-| Clock skew, all flops of both levels | 0.7 ns | 0.649 ns slow, 0.267 ns fast | tap report, orkney run 33, extracted |
-| Partition hops, flat, both modes and corners | met | all 18 hops met | `scripts/flat_timing.tcl`, orkney run 33 |
-| Flat timing, whole design | met | setup +0.191 ns, hold +0.005 ns (fast), both modes | `scripts/flat_timing.tcl`, orkney run 33 |
-| Top setup and hold by the partition's views, both modes, all corners | 0 ns | setup +0.476 ns (func slow), hold +0.040 ns (fast), both modes | sign-off, orkney run 33 |
-| Top hold buffers | at most 10% of cell area | 9.55% | `scripts/hold_share.tcl`, orkney run 33 |
-| Top signal layers | at or below Metal5 | none above Metal5, none over a partition | `scripts/check_layers.tcl`, orkney run 33 |
-| Clock trunk on TopMetal2 | plan | on Metal3, at twice the width and spacing, **miss** | orkney run 33 |
-| Top antennas | ratio 200 | one net at 205.7, **miss** | sign-off, orkney run 33 |
-| Four-state reset simulation | no unknown control output | pass | `scripts/reset_xprop.sh`, orkney run 33 |
-| Scan shift simulation, top | every chain | pass, 20 chains | `scripts/scan_shift.sh`, orkney run 33 |
-| Top power, workload; static IR drop | 1.0% (top share) | 224.4 mW; IR pass, ideal supplies at the TopMetal2 pins | sign-off, orkney run 33 |
-| Top DRC, LVS, equivalence, RTL match, gatesim, grid, crossings | clean | all pass; the whole run reads FAIL (antenna, levels, record) | sign-off, orkney run 33, runs/signoff.csv |
+| March throughput (`bench_steps_per_kcycle`) | at least 3,950 | 3,972 | sign-off bench, march run 11 and orkney run 35 |
+| Image against the reference model | every pixel, once | exact in all cases | sign-off bench, 11 of 11 items at both levels |
+| Coverage, lines and branches | 90% | 99.83% and 99.66% (march), 99.62% and 99.51% (top) | sign-off coverage, release run |
+| Mutants caught | 85% all, 70% control | 26 of 30 and 16 of 20 (march), 26 of 30 and 18 of 20 (top) | sign-off mutants, release run |
+| Partition setup, routed, both modes, all corners | 0 ns | +0.076 ns (func slow, an input port's budget path) | march run 11, sign-off |
+| Partition hold, routed, both modes, all corners | 0 ns | +0.042 ns (fast, SRAM data input) | march run 11, sign-off |
+| Partition slew, capacitance, fanout | 1 ns, Liberty, 8 | met | march run 11, sign-off |
+| Partition DRC, LVS, antennas, grid, equivalence, RTL match, crossings, gatesim | clean | all pass | march run 11, sign-off |
+| Partition static IR drop | 2.0% (its share of 3%) | 0.048%, ideal supplies at its TopMetal1 pins | march run 11, sign-off |
+| Partition power, workload | | 52.9 mW | march run 11, sign-off |
+| Partition hold buffers | at most 10% of cell area | 9.10% | `scripts/hold_share.tcl`, march run 11 |
+| Partition scan shift, 4 chains | every chain | pass | `scripts/scan_shift.sh march`, march run 11 |
+| Partition outline | 2,750,000 um2 at most | 2,733,613 um2 (1,734 x 1,576 um) | march run 11, sign-off goals |
+| Top outline | 5:1 strip, 14,150,000 um2 at most | 8,377 x 1,679 um (14.07 mm2), 4.99:1 | orkney run 35, sign-off goals |
+| Channels | at most 40 um | partitions 39.8 um, staging SRAMs 36.5 um | `scripts/check_utilization.tcl`, orkney run 35 |
+| Tap spread | 100 ps | 7 ps slow, 4 ps fast | tap report, orkney run 35 |
+| Clock insertion delay | 5.1 ns | 4.899 ns slow, 2.181 ns fast | tap report, orkney run 35 |
+| Clock skew, all flops of both levels | 0.7 ns | 0.649 ns slow, 0.267 ns fast | tap report, orkney run 35 |
+| Partition hops, flat, both modes and corners | met | all 18 hops met | `scripts/flat_timing.tcl`, orkney run 35 |
+| Flat timing, whole design | met | setup +0.191 ns, hold +0.005 ns (fast), both modes | `scripts/flat_timing.tcl`, orkney run 35 |
+| Top setup and hold by the partition's views, both modes, all corners | 0 ns | setup +0.476 ns (func slow), hold +0.040 ns (fast) | orkney run 35, sign-off |
+| Top hold buffers | at most 10% of cell area | 9.55% | `scripts/hold_share.tcl`, orkney run 35 |
+| Top signal layers | at or below Metal5 | none above Metal5, none over a partition | `scripts/check_layers.tcl`, orkney run 35 |
+| Clock trunk on TopMetal1 and TopMetal2 | specification, floorplan | on Metal3 at twice the width and spacing, **miss** (TopMetal2 in trial run 34 only) | orkney runs 35 and 34 |
+| Top antennas | ratio 200 | clean | orkney run 35, sign-off |
+| Four-state reset simulation | no unknown control output | pass | `scripts/reset_xprop.sh`, orkney run 35 |
+| Scan shift simulation, top | every chain | pass, 20 chains | `scripts/scan_shift.sh`, orkney run 35 |
+| Top power, workload; static IR drop | 1.0% (top share) | 224.4 mW; 0.067%, ideal supplies at the TopMetal2 pins (a hand estimate of straps fed at their ends gives about 1.4%) | orkney run 35, sign-off |
+| Top DRC, LVS, equivalence, RTL match, gatesim, grid, crossings, levels | clean | all pass | orkney run 35, sign-off |
 
-The partition's chain of 22 rebuffer cells is gone: the ECO stage removes
-every chain of three or more by name and repairs on extracted parasitics
-(runs/march_10_eco.rst). At the top the same stage trims the delay stages
-of the four branches that routed late, which brought skew and insertion
-delay within the limits, and the registered carry closed the counter's
-enable (runs/orkney_33_eco.rst).
+The partition's ECO stage removes every rebuffer chain of three or more by
+name and repairs on extracted parasitics (runs/march_10_eco.rst). At the
+top the same stage trims the delay stages of the branches that routed late,
+which brought skew and insertion delay within the limits, and a registered
+carry closed the cycle counter's clock-gate enable (runs/orkney_33_eco.rst).
 
 ## Release 1.0
 
-The release is not made. It needs one `make signoff` from an empty build
-folder at the release commit, `signoff run signoff/NAME.toml --release` at
-both levels and `make handoff`, which take longer than the runs recorded
-here. Runs 10 and 33 were built with this commit's flow from an empty build
-folder, stage by stage, and the hand-off views were written from them.
+Release 1.0 is commit e555555, built by
+
+    make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release
+
+from an empty build folder in 4 h 1 min, followed by
+`make handoff NUM_CORES=6 HANDOFF_RUN_MARCH=march_11 HANDOFF_RUN_ORKNEY=orkney_35`,
+which wrote 27 views and a manifest. The verdicts:
+
+    SIGNOFF PASS march: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS orkney: 31 passed; not applicable: frozen, rebuilt, faults
+
+The runs repeat march run 10 and orkney run 33 figure for figure, except
+the antenna repair that the release commit changed. Later commits change
+only run records, documents and the wording of the pending list. What the release leaves open is listed in
+runs/release_1_0.rst.
 
 ## Using it
 
@@ -105,14 +110,15 @@ through global placement with the flow check (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies),
 `signoff run --early` on both levels, and the floorplan check of both placed
 levels. The bench's coverage and mutants at both levels run beside the
-flow. It took 30 minutes from a clean clone on 4 threads on a loaded
-machine. Other targets: `make cases`, `make bench`, `make synth`,
+flow. From a clean clone of commit 0456eba on 4 threads, beside the
+release build, it passed 8 of 8 parts in about 25 minutes. Other targets: `make cases`, `make bench`, `make synth`,
 `make place`, `make cts`, `make route`, `make finish`, `make early`,
 `make check-floorplan`, `make checks` (the project's own sign-off scripts:
 scan shift, four-state reset, tap report, flat timing, hold-buffer share,
 utilization and channels, top layers), and `make signoff`, which builds
 both levels to GDS and runs the whole sign-off and the project's scripts
-(hours).
+(about 4 hours on 8 threads; `SIGNOFF_FLAGS=--release` applies the release
+bars).
 
 ## Repository
 
