@@ -10,7 +10,7 @@ Orkney-SVR integration notes
 ===================
 
 Orkney-SVR is delivered as one hard block, ``orkney``, a strip of
-8,377.28 x 1,679.42 um (orkney run 32) that lies between the memory fabric
+8,377.28 x 1,679.42 um (orkney run 35) that lies between the memory fabric
 to the south and the symbology generator to the north. It contains its own
 logic, two staging SRAMs and the hardened ``march`` partition, placed four
 times as ``u_march0`` to ``u_march3`` from west to east, all R0. The chip
@@ -24,12 +24,18 @@ signal that crosses a partition edge leaves a flop and is captured by a flop
 flop-to-flop path across a channel of 39.84 um, under the specification's
 limit of 40 um. Flat timing of the top and the four partitions with
 extracted parasitics meets setup and hold on all 18 hops, in both modes at
-both corners (orkney run 32).
+both corners (orkney run 35). The least hop slack is 3.007 ns for setup, at
+the slow corner on the pixel chain from ``u_march1`` to ``u_march2``, and
+0.425 ns for hold, at the fast corner on the refill chain from the top into
+``u_march0``.
 
-The block is not signed off. Its open items (the partition's one setup
-endpoint, one scan hop's hold, one clock gate enable's setup, and the clock
-skew and insertion delay) are described in the Orkney-SVR runs, and the
-figures here carry the run that made them.
+The block passed sign-off. One clean build and sign-off of commit e555555,
+whose runs are march run 11 for the partition and orkney run 35 for the top,
+gave SIGNOFF PASS at both levels, and every one of the project's own checks
+passed (section 8). One point of the plan is not met: the clock trunk runs
+on Metal3 instead of TopMetal2 (section 5.6), so the block is not fully
+signed off against its specification. The figures here carry the run that
+made them.
 
 2 Port budgets
 ==============
@@ -55,18 +61,18 @@ terms that the hop's data path must cover are built up in the next table.
 =====================================================  ==========  ===========================================
 Term                                                   Value       Derivation
 =====================================================  ==========  ===========================================
-Unshared top branch on each side                       1.19 ns     latest tap arrival at the slow corner,
-                                                                   root and stem included (orkney run 32)
-OCV, early launch and late capture                     0.12 ns     5% of 1.19 ns on each side
+Unshared top branch on each side                       1.18 ns     latest tap arrival at the slow corner,
+                                                                   root and stem included (orkney run 35)
+OCV, early launch and late capture                     0.12 ns     5% of 1.18 ns on each side
 Tap spread                                             0.10 ns     the specification's limit
-                                                                   (12 ps measured, orkney run 32)
+                                                                   (7 ps measured, orkney run 35)
 Hold uncertainty                                       0.05 ns     the specification's
 Hold window                                            0.27 ns     sum of the three rows above
 =====================================================  ==========  ===========================================
 
 The plan sized this window at 0.45 ns, with 2.5 ns of unshared clock path
 on each side that included the partition's own tree. That tree measures
-3.08 ns at the slow corner (march run 9) but is covered by each
+3.08 ns at the slow corner (march run 11) but is covered by each
 partition's own checks (section 2.1), so the budgets below were kept at
 the plan's size.
 
@@ -166,8 +172,7 @@ arrival (section 5.2).
 --------------
 
 The block's outline and the objects in it are listed in the next table, in
-die coordinates. They were read from the floorplan of the current commit
-(orkney run 33), whose scripts and outline are those of orkney run 32.
+die coordinates. They were read from the floorplan of orkney run 35.
 
 =====================  ========  ============================  ============================
 Object                 Turn      x (um)                        y (um)
@@ -192,8 +197,8 @@ margin above them 18.90 um.
 
 All of the top's pins are on Metal2, 0.3 um wide and 0.8 um deep, at the
 die edge. Within each group the pins stand in name order, bits counted up,
-from west to east. The next table gives the groups, read from the floorplan
-of orkney run 33, which the pin script places as in orkney run 32.
+from west to east. The next table gives the groups, read from the pin
+placement of orkney run 35.
 
 ==========================================================  ======  =====================  =========  ======
 Ports                                                       Edge    x (um)                 Pitch      Count
@@ -218,8 +223,8 @@ The partition's chain pins are on Metal3, 0.8 um deep and 0.3 um wide, and
 its clock, reset and test pins on Metal2. Each chain input on the west edge
 stands at exactly the height of its output twin on the east edge, so
 adjacent partitions join by straight wires across the channel. The next
-table gives the groups in the partition's own coordinates, at the outline
-of march run 9.
+table gives the groups in the partition's own coordinates, read from the
+abstract of march run 11.
 
 =================================================  ======  =========================  =========  ======
 Ports                                              Edge    Position (um)              Pitch      Count
@@ -270,8 +275,8 @@ tied pin and each flop at its scan twin's area, since scan is inserted
 later. At 52% utilization that area sets the core. The width and height are
 chosen together so that four partitions in a row, with the top's regions,
 make a strip of 5:1, and two banks with their 60 um gap set the least
-width. The next table gives the figures of the current commit's synthesis,
-whose 45,848 cells are those of march run 9.
+width. The next table gives the figures of the floorplan of march run 11,
+from its synthesis of 45,848 cells.
 
 ============================  ========================  ============================================
 Figure                        Value                     Derivation
@@ -331,11 +336,11 @@ Partition  Metal1      horizontal  0.44 um   7.56 um   rails
 The top's TopMetal2 straps run from x = 10.08 to 8,366.88 um, the edges of
 the core, 10.08 um inside the die on either side. The first VSS strap spans
 y = 19.34 to 23.34 um and the first VDD strap 39.34 to 43.34 um, 42 VSS and
-41 VDD straps in all (orkney run 33 floorplan, the grid of orkney run 32).
+41 VDD straps in all (orkney run 35).
 Over a partition only TopMetal2 runs, joined to the partition's TopMetal1
 straps by vias where they cross. In the partition the first VSS strap stands
 at x = 16.0 um and the first VDD strap at 34.9 um, 45 VDD and 46 VSS straps
-in all (march run 9 outline).
+in all (march run 11).
 
 4.2 IR drop
 -----------
@@ -347,15 +352,17 @@ its measured drop.
 =========  =======  ==========================  =================================================
 Level      Share    Measured                    Conditions
 =========  =======  ==========================  =================================================
-Partition  2.0%     0.048% (0.57 mV)            march run 9, sign-off, ideal supply at its
+Partition  2.0%     0.048% (0.57 mV)            march run 11, sign-off, VSS, ideal supply at its
                                                 TopMetal1 pins
-Top        1.0%     0.041% (0.49 mV), estimate  orkney run 32, sign-off, each partition as its
-                                                abstract drawing 52.9 mW, ideal supply along
-                                                every TopMetal2 strap
+Top        1.0%     0.067% (0.80 mV), estimate  orkney run 35, sign-off, VDD, each partition as
+                                                its abstract drawing 52.9 mW (march run 11),
+                                                ideal supply along every TopMetal2 strap
 =========  =======  ==========================  =================================================
 
-Both figures are at the typical corner with the workload's power (224.4 mW
-for the block, orkney run 32). The top's figure holds the whole length of
+Each figure is that of the worse rail. The other rail drops 0.045%
+(0.54 mV) in the partition and 0.041% (0.49 mV) in the top. Both levels
+are at the typical corner with the workload's power (224.4 mW for the
+block, orkney run 35). The top's figure holds the whole length of
 every TopMetal2 strap at the supply. The kit has no layer above TopMetal2,
 so the chip can feed the straps only at their west and east ends, reaching
 into the block's 10.08 um margin on TopMetal2. A strap of 4.00 um at 0.0145
@@ -375,7 +382,7 @@ top's share of 1.0% is exceeded even then.
 ``clk`` enters at the middle of the south edge (section 3.2) and is timed
 with an ``sg13g2_buf_4`` driving it. The figures that the chip's tree must
 meet are given in the next table, from the tap report on the routed top
-and partition with extracted parasitics (orkney run 33, on march run 10).
+and partition with extracted parasitics (orkney run 35, on march run 11).
 
 ==============================  ==================  ==================  ==========
 Figure                          Slow                Fast                Limit
@@ -388,14 +395,17 @@ Partitions' registers           4.277 to 4.637 ns   1.945 to 2.114 ns
 Top's registers                 4.250 to 4.899 ns   1.914 to 2.181 ns
 ==============================  ==================  ==================  ==========
 
+The whole report of that run is kept with the run records
+(runs/tap_report_orkney.txt).
+
 In orkney run 32 the 32 registers behind the split copy of one clock gate
 (``u_pixels.march_cycles``) arrived at 5.39 ns and missed both limits. The
 timing ECO now removes delay stages from every top branch whose latest
 register arrives after the earliest top register plus 0.65 ns, at most
-5.05 ns, on the extracted routed top (four branches in orkney run 33). The
+5.05 ns, on the extracted routed top (four branches in orkney run 35). The
 top's tree is balanced to a target of about 4.4 ns at the slow corner,
 which is the tap arrival plus the partition's register mean of 3.077 ns
-(march run 10). The tap report reads the flow's nominal extraction; the
+(march run 11). The tap report reads the flow's nominal extraction; the
 sign-off's slow corner scales capacitance by 1.12, so these figures are
 estimates against the sign-off's RC corners.
 
@@ -421,8 +431,8 @@ finds the ``clk`` port, the four ``march`` instances in order from west to
 east, their ``clk`` pins and the south band below them by query, and places
 the trunk in the band. Every trunk buffer is an ``sg13g2_buf_16``, and every
 segment between two buffers of a level has the same length, at most 500 um.
-The levels are listed in the next table, with the lengths of the outline of
-orkney run 32.
+The levels are listed in the next table, with the lengths that the script
+reported in orkney run 35.
 
 ==========  =======================================================  =========  ============
 Level       Path                                                     Buffers    Length
@@ -535,8 +545,8 @@ the slow corner (march run 7). After the tree, each gate's registers form a
 group, and the registers on no gate another, and every group ahead of the
 latest one gets delay stages at its gate's clock pin, or at the leaf
 buffers of the free registers, in three rounds of timing. The partition's
-registers then arrive at 2.865 to 3.242 ns from its ``clk`` pin at the slow
-corner and 1.315 to 1.495 ns at the fast one (march run 9).
+registers then arrive at 2.868 to 3.228 ns from an ideal edge at its ``clk``
+pin at the slow corner and 1.317 to 1.484 ns at the fast one (march run 11).
 
 5.6 Routing layers
 ------------------
@@ -545,12 +555,21 @@ Clock nets keep the signal layers, Metal2 to Metal5, and the trunk runs in
 the south band on them. Given TopMetal1 and TopMetal2 for clock nets, the
 global router routed all trunks but one on the signal layers anyway and
 also took 17 signal nets above Metal5 (orkney run 27), so the clock layers
-were brought down to the signal layers' range. This misses the plan's
-trunk on TopMetal2. The trunk's 18 nets (root, centre, level 1 and level 2)
-route at twice the width and spacing of the default rule. At the default
-rule every east segment ran 8 to 33 ps slower than its west twin on the same
-layer, from its neighbours' coupling, and the taps spread by 149 ps (orkney
-run 31). With the rule they spread by 12 ps (orkney run 32).
+were brought down to the signal layers' range. The trunk's 18 nets (root,
+centre, level 1 and level 2) route at twice the width and spacing of the
+default rule. At the default rule every east segment ran 8 to 33 ps slower
+than its west twin on the same layer, from its neighbours' coupling, and
+the taps spread by 149 ps (orkney run 31). With the rule they spread by
+7 ps at the slow corner (orkney run 35).
+
+The trunk therefore lies on Metal3, not on TopMetal2 as the plan puts it,
+and this item is open. In orkney run 35 the 18 trunk nets have 7,311 um of
+wire on Metal3 and 154 um on Metal2 at the buffer and tap pins, and none on
+TopMetal1 or TopMetal2. A trial outside the flow (orkney run 34) routed the
+trunk on TopMetal2 with two global routes, the trunk alone first and then
+every other net, with no signal net above Metal5 and no detailed-route
+violation. That method is not in the flow, and the released layout does
+not carry it.
 
 5.7 Tap report
 --------------
@@ -628,25 +647,22 @@ are listed in the next table.
 =========================  =================  ==================  ============================================
 Chains                     Level              Flops               Order
 =========================  =================  ==================  ============================================
-0 to 3                     top                see below           ``clk_lite`` flops first, then ``clk`` flops
-                                                                  from west to east, one lockup latch
+0 to 3                     top                1,560, 1,560,       ``clk_lite`` flops first, then ``clk`` flops
+                                              1,559, 1,561        from west to east, one lockup latch
 4p + 4 to 4p + 7           ``u_march``\ p     1,831, 1,829,       from west to east across the partition
                                               1,831, 1,829
 =========================  =================  ==================  ============================================
 
-The partition's lengths were counted from the chain list that the stitch
-script wrote for the current commit's placement (march run 10). Its netlist
-is that of march run 9, and it puts 7,320 flops on the four chains with no
-lockup latch. The stitch orders the flops in a serpentine over bands that
-run across the short side of the outline, and cuts the order into four equal
-parts, with one more flop where a part would end on a synchronizer's first
-stage. The top's chains take its own flops in the same way, about 1,560 each
-for the 6,240 flops of the current commit's synthesis (6,239 registers in
-orkney run 32). The top's chain list is written at its placement and was not
-read for this document. A lockup latch (``sg13g2_dllrq_1``) stands where the
-``clk_lite`` flops meet the ``clk`` flops, and it takes no shift cycle. The
-scan shift simulation traced and shifted all 20 chains of orkney run 32 and
-passed.
+The lengths were counted from the chain lists that the stitch script wrote
+at placement in march run 11 and orkney run 35. The partition puts its 7,320
+flops on the four chains with no lockup latch. The stitch orders the flops
+in a serpentine over bands that run across the short side of the outline,
+and cuts the order into four equal parts, with one more flop where a part
+would end on a synchronizer's first stage. The top's chains take its own
+6,240 flops in the same way. A lockup latch (``sg13g2_dllrq_1``) stands in
+chain 0 where the ``clk_lite`` flops meet the ``clk`` flops, and it takes
+no shift cycle. The scan shift simulation traced and shifted all 20 chains
+of orkney run 35 for 3,758 cycles at 40 ns with no error, and passed.
 
 The longest chain sets the shift length at 1,831 cycles, which is 73.2 us at
 25 MHz.
@@ -661,20 +677,43 @@ own run's power. Placed figures rest on placement parasitics and are
 estimates as well. Flat timing and the tap report time the netlists of both
 levels with extracted parasitics and are not estimates. They read the
 flow's one extraction at both corners, where sign-off extracts each corner
-with rules about 11% above and below nominal. Power and IR drop are computed
+with capacitance 12% above and below nominal. Power and IR drop are computed
 at the typical corner only. The SRAM's fast view is
 characterized at -55 C, not at the cells' -40 C.
 
-The checks behind this document are the sign-off runs of march run 9 and
-orkney run 32, the tap report and flat timing of orkney run 32, and the
-scan shift simulations of both runs and the four-state reset simulation of
-orkney run 32. Section 5.1 takes the tap report of orkney run 33 on march
-run 10, the layout of the hand-off; the other figures were not yet
-brought up to those runs, whose sign-off is recorded in runs/signoff.csv.
-The block has not
-been placed in a chip, the chip's tree has not been timed against it, and
-the drop along the TopMetal2 straps with the supply at their ends
-(section 4.2) has not been analysed.
+The checks behind this document come from one ``make signoff`` of commit
+e555555 from an empty build folder, with the release settings. Its builds
+are march run 11 and orkney run 35. It ran the sign-off at both levels and
+the project's own checks beside the top's sign-off, with the results listed
+in the next table.
+
+==========================================  ======  ====================================================
+Check                                       Result  Figures
+==========================================  ======  ====================================================
+Sign-off of ``march`` (march run 11)        PASS    30 checks passed, 4 not applicable
+Sign-off of ``orkney`` (orkney run 35)      PASS    31 checks passed, 3 not applicable
+Scan shift, partition                       PASS    4 chains, 3,758 cycles at 40 ns, no error
+Scan shift, block                           PASS    20 chains, 3,758 cycles at 40 ns, no error
+Four-state reset simulation                 PASS    every control output known from the first cycle
+                                                    after release
+Tap report                                  PASS    figures of section 5.1
+Flat timing, func and shift, slow and fast  PASS    all 18 hops, worst setup +0.191 ns (func slow),
+                                                    worst hold +0.005 ns (fast)
+Hold-buffer share of cell area              PASS    9.10% in the partition, 9.55% in the top,
+                                                    limit 10%
+Utilization and channels                    PASS    partition 53.8% placed and 61.9% routed,
+                                                    channels 39.8 um, limit 40 um
+Top routing layers                          PASS    signals at or below Metal5 and off the partitions
+==========================================  ======  ====================================================
+
+The checks not applicable were ``frozen``, ``rebuilt`` and ``faults`` at
+both levels, and ``levels`` in the partition, which contains no hardened
+block. The worst flat hold of +0.005 ns lies inside the top
+(``u_pixels.cycles_q[20]`` to ``u_pixels.march_cycles[20]``). The layers
+check does not ask for the trunk's layer, which is open (section 5.6). The
+block has not been placed in a chip, the chip's tree has not been timed
+against it, and the drop along the TopMetal2 straps with the supply at their
+ends (section 4.2) has not been analysed.
 
 9 Hand-off views
 ================
@@ -706,6 +745,6 @@ File                          Content
 ``MANIFEST.txt``              size, SHA-256 and run of every file, and the commit that built them
 ============================  ========================================================================
 
-The manifest names the runs whose databases the views come from (march
-run 10 and orkney run 33). The figures in this document are those of march
-run 9 and orkney run 32, except section 5.1.
+The manifest names the runs whose databases the views come from. The views
+of the release come from march run 11 and orkney run 35, the runs whose
+figures this document gives.
