@@ -124,7 +124,8 @@ views-march: $(MARCH_VIEWS_FROM)
 #  orkney top
 # ============================================================================
 ORKNEY_SETTINGS := $(FLOW_COMMON) $(addprefix flow/orkney/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl \
-                   place_seed.tcl clock_tree.tcl antennas.tcl fastroute.tcl) $(BUILD)/orkney/flow.sdc
+                   place_seed.tcl clock_tree.tcl antennas.tcl fastroute.tcl post_cts.tcl trunk_route.tcl \
+                   trunk_first.tcl trunk_release.tcl) $(BUILD)/orkney/flow.sdc
 
 synth-orkney: $(BUILD)/orkney/flow.sdc views-march
 	$(STAGE) $(STAMPS)/orkney.synth $(MARCH_VIEW_FILES) $(RTL_DIR)/common $(RTL_DIR)/orkney \
@@ -148,14 +149,21 @@ route-orkney: cts-orkney
 	$(STAGE) $(STAMPS)/orkney.route $(STAMPS)/orkney.cts $(ORKNEY_SETTINGS) -- \
 	  $(call orfs,orkney,do-route)
 
+# The ECO trims late clock branches and, in its new global route, routes
+# the trunk alone again first.
+ORKNEY_ECO_HOOKS := ECO_CLOCK_TCL=$(PROJECT)/flow/orkney/clock_trim.tcl \
+                    ECO_PRE_ROUTE_TCL=$(PROJECT)/flow/orkney/trunk_first.tcl \
+                    ECO_POST_ROUTE_TCL=$(PROJECT)/flow/orkney/trunk_release.tcl
+
 # The top's ECO loads the slow corner alone. With a second corner loaded,
 # clk_lite takes the slow corner's latency up to its divider at that
 # corner too, and repair would buffer hold misses that sign-off, one
 # corner at a time, does not see (-1.0 ns on u_registers.s_axil_rdata at
 # the flow's global routing, orkney run 33).
 eco-orkney: route-orkney
-	$(STAGE) $(STAMPS)/orkney.eco $(STAMPS)/orkney.route flow/eco.tcl flow/orkney/clock_trim.tcl -- \
-	  $(call eco,orkney,slow,ECO_CLOCK_TCL=$(PROJECT)/flow/orkney/clock_trim.tcl)
+	$(STAGE) $(STAMPS)/orkney.eco $(STAMPS)/orkney.route flow/eco.tcl flow/orkney/clock_trim.tcl \
+	  flow/orkney/trunk_route.tcl flow/orkney/trunk_first.tcl flow/orkney/trunk_release.tcl -- \
+	  $(call eco,orkney,slow,$(ORKNEY_ECO_HOOKS))
 
 finish-orkney: eco-orkney
 	$(STAGE) $(STAMPS)/orkney.finish $(STAMPS)/orkney.eco $(ORKNEY_SETTINGS) -- \

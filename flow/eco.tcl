@@ -177,9 +177,17 @@ foreach net [$block getNets] {
 }
 puts "eco nets routed again: $cleared"
 
+# A level may route some nets ahead of the others (ECO_PRE_ROUTE_TCL) and
+# return them to the detailed router afterwards (ECO_POST_ROUTE_TCL)
 source $::env(FASTROUTE_TCL)
+if {[env_var_exists_and_non_empty ECO_PRE_ROUTE_TCL]} {
+  source $::env(ECO_PRE_ROUTE_TCL)
+}
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
+if {[env_var_exists_and_non_empty ECO_POST_ROUTE_TCL]} {
+  source $::env(ECO_POST_ROUTE_TCL)
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1

@@ -5,7 +5,9 @@
 # Run by openroad from the project's root on the top's routed database.
 # Signal wires and vias stay at or below Metal5 and never run over a
 # partition. Clock nets may use TopMetal1 and TopMetal2, and only TopMetal2
-# over a partition. Power is special wiring and is not judged here.
+# over a partition. The clock trunk (root, stem, level-1 and level-2 nets)
+# runs at least 90% of its wire on TopMetal1 and TopMetal2. Power is special
+# wiring and is not judged here.
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -166,6 +168,10 @@ foreach layer [$tech getLayers] {
   dict set levels [$layer getName] [$layer getRoutingLevel]
 }
 
+set trunk_pattern {^clock_(root|centre|west_[0-9]+|east_[0-9]+|tap[0-3]_branch_[0-9]+|tap[0-3])$}
+set trunk_nets  0
+set trunk_high  0.0
+set trunk_low   0.0
 set found       {}
 set routed      0
 set unrouted    {}
@@ -188,6 +194,8 @@ foreach net [$block getNets] {
     continue
   }
   incr routed
+  set trunk [regexp $trunk_pattern $name]
+  incr trunk_nets $trunk
 
   # Route and special shapes of the net alike
   set shapes {}
@@ -196,19 +204,27 @@ foreach net [$block getNets] {
     while {[$paths getNextPath $path]} {
       while {[$paths getNextShape $item]} {
         set shape [$item cget -shape]
-        lappend shapes [list [layer_name $shape] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        lappend shapes [list [layer_name $shape] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$shape isVia]]
       }
     }
   }
   foreach special [$net getSWires] {
     foreach box [$special getWires] {
-      lappend shapes [list [special_layer_name $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend shapes [list [special_layer_name $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box isVia]]
     }
   }
 
   foreach shape $shapes {
-    lassign $shape layer xlow ylow xhigh yhigh
+    lassign $shape layer xlow ylow xhigh yhigh via
     set high [expr {[dict get $levels $layer] > $ceiling}]
+    if {$trunk && !$via} {
+      set length [expr {double(max($xhigh - $xlow, $yhigh - $ylow)) / $dbu}]
+      if {$high} {
+        set trunk_high [expr {$trunk_high + $length}]
+      } else {
+        set trunk_low [expr {$trunk_low + $length}]
+      }
+    }
     set partition [over_partition $name $xlow $ylow $xhigh $yhigh]
     if {$clock} {
       if {$high} {
@@ -251,6 +267,15 @@ foreach kind {signal_high signal_over clock_over} \
     }
   }
 }
+set trunk_length [expr {$trunk_high + $trunk_low}]
+set trunk_share  [expr {$trunk_length > 0 ? 100.0 * $trunk_high / $trunk_length : 0.0}]
+say [format "%-48s %8d" "clock trunk nets" $trunk_nets]
+say [format "%-48s %8.1f" "clock trunk wire, um" $trunk_length]
+say [format "%-48s %8.1f" "clock trunk wire on TopMetal1 or TopMetal2, %" $trunk_share]
+if {$trunk_nets != 18 || $trunk_share < 90.0} {
+  incr failures
+  say "      the trunk needs 18 nets and 90% of its wire on TopMetal1 or TopMetal2"
+}
 say [format "%-48s %8d" "nets with two or more pins and no wiring" [llength $unrouted]]
 if {[llength $unrouted]} {
   incr failures
@@ -266,5 +291,5 @@ if {$failures} {
   close $report
   exit 1
 }
-say "PASS  top routing layers: signals at or below Metal5 and off the partitions, clocks on TopMetal2 over them"
+say "PASS  top routing layers: signals at or below Metal5 and off the partitions, clocks on TopMetal2 over them, trunk on the top metals"
 close $report

@@ -61,6 +61,12 @@ export HOLD_SLACK_MARGIN   = 0.08
 # the branch heads named here. CTS_ARGS replaces the cluster size and
 # buffer distance of the shared settings, so they are given again here.
 export PRE_CTS_TCL         = $(FLOW_DIR)/orkney/clock_tree.tcl
+
+# The trunk is routed alone on TopMetal1 and TopMetal2 at the end of the
+# tree stage and returned to the detailed router after global routing
+# (trunk_route.tcl).
+export POST_CTS_TCL         = $(FLOW_DIR)/orkney/post_cts.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/orkney/trunk_release.tcl
 export CTS_ARGS            = -clk_nets {clock_chain_west clock_chain_east clock_top_west clock_top_east clock_top_far clock_gated} \
                              -sink_clustering_enable -sink_clustering_size 8 \
                              -distance_between_buffers 200
