@@ -125,7 +125,7 @@ views-march: $(MARCH_VIEWS_FROM)
 # ============================================================================
 ORKNEY_SETTINGS := $(FLOW_COMMON) $(addprefix flow/orkney/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl \
                    place_seed.tcl clock_tree.tcl antennas.tcl fastroute.tcl post_cts.tcl trunk_route.tcl \
-                   trunk_first.tcl trunk_release.tcl) $(BUILD)/orkney/flow.sdc
+                   trunk_first.tcl trunk_release.tcl trunk_open.tcl) $(BUILD)/orkney/flow.sdc
 
 synth-orkney: $(BUILD)/orkney/flow.sdc views-march
 	$(STAGE) $(STAMPS)/orkney.synth $(MARCH_VIEW_FILES) $(RTL_DIR)/common $(RTL_DIR)/orkney \
@@ -153,7 +153,8 @@ route-orkney: cts-orkney
 # the trunk alone again first.
 ORKNEY_ECO_HOOKS := ECO_CLOCK_TCL=$(PROJECT)/flow/orkney/clock_trim.tcl \
                     ECO_PRE_ROUTE_TCL=$(PROJECT)/flow/orkney/trunk_first.tcl \
-                    ECO_POST_ROUTE_TCL=$(PROJECT)/flow/orkney/trunk_release.tcl
+                    ECO_POST_ROUTE_TCL=$(PROJECT)/flow/orkney/trunk_release.tcl \
+                    ECO_ROUTED_TCL=$(PROJECT)/flow/orkney/trunk_open.tcl
 
 # The top's ECO loads the slow corner alone. With a second corner loaded,
 # clk_lite takes the slow corner's latency up to its divider at that
@@ -162,7 +163,7 @@ ORKNEY_ECO_HOOKS := ECO_CLOCK_TCL=$(PROJECT)/flow/orkney/clock_trim.tcl \
 # the flow's global routing, orkney run 33).
 eco-orkney: route-orkney
 	$(STAGE) $(STAMPS)/orkney.eco $(STAMPS)/orkney.route flow/eco.tcl flow/orkney/clock_trim.tcl \
-	  flow/orkney/trunk_route.tcl flow/orkney/trunk_first.tcl flow/orkney/trunk_release.tcl -- \
+	  flow/orkney/trunk_route.tcl flow/orkney/trunk_first.tcl flow/orkney/trunk_release.tcl flow/orkney/trunk_open.tcl -- \
 	  $(call eco,orkney,slow,$(ORKNEY_ECO_HOOKS))
 
 finish-orkney: eco-orkney

@@ -177,8 +177,9 @@ foreach net [$block getNets] {
 }
 puts "eco nets routed again: $cleared"
 
-# A level may route some nets ahead of the others (ECO_PRE_ROUTE_TCL) and
-# return them to the detailed router afterwards (ECO_POST_ROUTE_TCL)
+# A level may route some nets ahead of the others (ECO_PRE_ROUTE_TCL),
+# return them to the detailed router afterwards (ECO_POST_ROUTE_TCL) and
+# undo its routing settings once every net is routed (ECO_ROUTED_TCL)
 source $::env(FASTROUTE_TCL)
 if {[env_var_exists_and_non_empty ECO_PRE_ROUTE_TCL]} {
   source $::env(ECO_PRE_ROUTE_TCL)
@@ -242,6 +243,9 @@ for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
   route
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {[env_var_exists_and_non_empty ECO_ROUTED_TCL]} {
+  source $::env(ECO_ROUTED_TCL)
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -32,7 +32,114 @@ proc layer_range {minimum maximum} {
   return "[[$tech findRoutingLayer $minimum] getName]-[[$tech findRoutingLayer $maximum] getName]"
 }
 
+# The detailed router has one layer range for every net, and once it
+# reaches TopMetal2 for the trunk it also took four signal nets onto
+# TopMetal1 (orkney run 36). While the trunk is routed, TopMetal1 and
+# TopMetal2 are therefore closed by routing obstructions everywhere except
+# around the trunk's guides on that layer. The margin of one global-route
+# cell leaves the trunk's wide wires their spacing at the guide edges.
+set ::trunk_margin 7.2
+
+proc clear_spans {covered low high} {
+  set spans {}
+  set edge $low
+  foreach span [lsort -integer -index 0 $covered] {
+    lassign $span from to
+    if {$from > $edge} {
+      lappend spans [list $edge $from]
+    }
+    set edge [expr {max($edge, $to)}]
+  }
+  if {$edge < $high} {
+    lappend spans [list $edge $high]
+  }
+  return $spans
+}
+
+proc close_top_metals {} {
+  set block  [ord::get_db_block]
+  set tech   [ord::get_db_tech]
+  set die    [$block getDieArea]
+  set margin [expr {round($::trunk_margin * [$block getDefUnits])}]
+  set count  0
+  foreach name {TopMetal1 TopMetal2} {
+    set layer [$tech findLayer $name]
+
+    # Trunk guides on this layer, widened and clipped to the die
+    set boxes {}
+    foreach net [trunk_nets] {
+      foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] ne $name} {
+          continue
+        }
+        set box [$guide getBox]
+        lappend boxes [list \
+          [expr {max([$box xMin] - $margin, [$die xMin])}] \
+          [expr {max([$box yMin] - $margin, [$die yMin])}] \
+          [expr {min([$box xMax] + $margin, [$die xMax])}] \
+          [expr {min([$box yMax] + $margin, [$die yMax])}]]
+      }
+    }
+
+    # Die less the boxes, slab by slab in x, merged along x
+    set edges [list [$die xMin] [$die xMax]]
+    foreach box $boxes {
+      lappend edges [lindex $box 0] [lindex $box 2]
+    }
+    set edges [lsort -integer -unique $edges]
+    set open {}
+    set rects {}
+    foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+      set covered {}
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x0 <= $left && $x1 >= $right} {
+          lappend covered [list $y0 $y1]
+        }
+      }
+      set next {}
+      foreach span [clear_spans $covered [$die yMin] [$die yMax]] {
+        if {[dict exists $open $span]} {
+          dict set next $span [dict get $open $span]
+        } else {
+          dict set next $span $left
+        }
+      }
+      dict for {span start} $open {
+        if {![dict exists $next $span]} {
+          lappend rects [list $start [lindex $span 0] $left [lindex $span 1]]
+        }
+      }
+      set open $next
+    }
+    dict for {span start} $open {
+      lappend rects [list $start [lindex $span 0] [$die xMax] [lindex $span 1]]
+    }
+
+    foreach rect $rects {
+      odb::dbObstruction_create $block $layer {*}$rect
+      incr count
+    }
+  }
+  utl::info FLW 953 "trunk_route.tcl: TopMetal1 and TopMetal2 closed to other nets by $count obstructions"
+}
+
+proc open_top_metals {} {
+  set removed 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set layer [[[$obstruction getBBox] getTechLayer] getName]
+    if {$layer in {TopMetal1 TopMetal2} && [$obstruction getInstance] eq "NULL"} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  if {$removed} {
+    utl::info FLW 954 "trunk_route.tcl: $removed obstructions on TopMetal1 and TopMetal2 removed"
+  }
+}
+
 proc route_trunk {} {
+  open_top_metals
   set block [ord::get_db_block]
   set trunk [trunk_nets]
   set signal [layer_range [$block getMinRoutingLayer] [$block getMaxRoutingLayer]]
@@ -74,4 +181,5 @@ proc release_trunk {} {
   }
   set bottom [[[ord::get_db_tech] findRoutingLayer [$block getMinRoutingLayer]] getName]
   set_routing_layers -signal $bottom-TopMetal2 -clock $bottom-TopMetal2
+  close_top_metals
 }
