@@ -28,7 +28,7 @@ eco = bash -c 'rm -f $(call results,$(1))/5_4_eco.odb && $(call orfs,$(1),CORNER
 .PHONY: all cases bench synth floorplan place cts route finish early check-floorplan ci signoff clean \
         synth-march floorplan-march place-march cts-march route-march eco-march finish-march views-march \
         synth-orkney floorplan-orkney place-orkney cts-orkney route-orkney eco-orkney finish-orkney \
-        early-march early-orkney
+        early-march early-orkney power-sources
 
 all: place
 
@@ -193,6 +193,10 @@ early-march: place-march
 early-orkney: synth-orkney
 	$(SIGNOFF) run signoff/orkney.toml --early $(call results,orkney)/1_2_yosys.v \
 	  --out $(BUILD)/signoff_ci/orkney.early
+
+# Supply feed points of the top's IR check, from its finished layout
+power-sources:
+	$(OPENROAD) scripts/power_sources.tcl
 
 check-flow: place-march
 	LEVEL=march RESULTS=$(call results,march) $(OPENROAD) scripts/check_flow.tcl

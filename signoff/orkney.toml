@@ -1,7 +1,9 @@
 # ----------------------------------------------------------------------------
 # orkney.toml                     Orkney-SVR top, sign-off configuration
 # ----------------------------------------------------------------------------
-include = "signoff/orkney.limits.toml"
+# The IR check feeds the supply at the ends of the TopMetal2 straps, the
+# only places that the chip can reach (orkney_power.toml, make power-sources)
+include = ["signoff/orkney.limits.toml", "signoff/orkney_power.toml"]
 design  = "design.json"
 
 # The top holds four partitions and two SRAMs over 14 mm2; every tool's
