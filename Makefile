@@ -149,9 +149,11 @@ route-orkney: cts-orkney
 	$(STAGE) $(STAMPS)/orkney.route $(STAMPS)/orkney.cts $(ORKNEY_SETTINGS) -- \
 	  $(call orfs,orkney,do-route)
 
-# The ECO trims late clock branches and, in its new global route, routes
-# the trunk alone again first.
+# The ECO trims late clock branches, moves tie cells beside the macro pins
+# that they hold and, in its new global route, routes the trunk alone
+# again first.
 ORKNEY_ECO_HOOKS := ECO_CLOCK_TCL=$(PROJECT)/flow/orkney/clock_trim.tcl \
+                    ECO_PLACE_TCL=$(PROJECT)/flow/orkney/tie_cells.tcl \
                     ECO_PRE_ROUTE_TCL=$(PROJECT)/flow/orkney/trunk_first.tcl \
                     ECO_POST_ROUTE_TCL=$(PROJECT)/flow/orkney/trunk_release.tcl \
                     ECO_ROUTED_TCL=$(PROJECT)/flow/orkney/trunk_open.tcl
@@ -163,7 +165,8 @@ ORKNEY_ECO_HOOKS := ECO_CLOCK_TCL=$(PROJECT)/flow/orkney/clock_trim.tcl \
 # the flow's global routing, orkney run 33).
 eco-orkney: route-orkney
 	$(STAGE) $(STAMPS)/orkney.eco $(STAMPS)/orkney.route flow/eco.tcl flow/orkney/clock_trim.tcl \
-	  flow/orkney/trunk_route.tcl flow/orkney/trunk_first.tcl flow/orkney/trunk_release.tcl flow/orkney/trunk_open.tcl -- \
+	  flow/orkney/trunk_route.tcl flow/orkney/trunk_first.tcl flow/orkney/trunk_release.tcl flow/orkney/trunk_open.tcl \
+	  flow/orkney/tie_cells.tcl -- \
 	  $(call eco,orkney,slow,$(ORKNEY_ECO_HOOKS))
 
 finish-orkney: eco-orkney

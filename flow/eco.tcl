@@ -142,10 +142,16 @@ report_scenes repaired
 # --------------------------------------------------------- placement ----
 # Only new and resized cells move; every other cell is locked around the
 # legalizer and given its old status back afterwards.
+# A level may move cells of its own first (ECO_PLACE_TCL), naming them in
+# eco_free so that they are legalized too.
+set eco_free {}
+if {[env_var_exists_and_non_empty ECO_PLACE_TCL]} {
+  source $::env(ECO_PLACE_TCL)
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_status $name]} {
+  if {![dict exists $before_status $name] || $name in $eco_free} {
     continue
   }
   lassign [dict get $before_status $name] master status
