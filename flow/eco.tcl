@@ -243,8 +243,11 @@ route
 # Diodes go on every net within 10% of the ratio limit, because each
 # reroute after a repair moves wires on nets near the limit: without a
 # margin three rounds left u_view.product[9] at 205.7 against 200
-# (orkney run 33).
-for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
+# (orkney run 33). Each reroute can still push one more net over, and
+# five rounds left one at the top twice (92, 9, 2, 1, 2 and 1 nets in
+# orkney run 37), so up to ten rounds are run. A level that is clean
+# sooner stops sooner, as before.
+for {set round 1} {$round <= 10 && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin 10
   route
 }
