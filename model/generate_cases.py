@@ -243,9 +243,38 @@ def window_corner_case():
                 check_window_corner)
 
 
+def south_edge_case():
+    """Left eye beyond the south edge, right eye at one first-step clearance."""
+
+    # Every left-eye ray starts below row 0 and samples the clamped rows 0
+    # and 1 once, where a wall stands on row 0. Every right-eye first step
+    # samples flat ground 2,050 hu below the ray, 2^15 + 32 in hu / 16. The
+    # pose height adds back the 16 (hu / 16) that the ray drops at S0 over
+    # the first 1/16 post. The right eye's rays then cross the south-west
+    # blocks well above the ground.
+    ground = 1000
+    terrain = np.full((64, 64), ground, dtype=np.int64)
+    terrain[0, 28:30] = 30000
+
+    # Post beats 975 and 991 read as config index 8 and 9 in bits 63 to 60,
+    # and every field that they would carry differs from the frame's.
+    terrain[60, 60:64] = (0x8006, 0xF000, 0x8000, 0x8000)
+    terrain[61, 60:64] = (0x5A33, 0xF7E1, 0x9000, 0x9000)
+    pose = model.Pose(yaw=degrees(170), pitch=0, px=posts(28.5),
+                      py=posts(0.5), height=16 * (ground + 2050) + 16,
+                      id=0x107)
+    registers = scene_registers(TERRAIN_BASE=0x00600000, PITCH_GAIN=0,
+                                EYE_OFFSET=0xFFFF,
+                                RANGE=model.range_register(0, 0xFFFF),
+                                SHADE=model.shade_register(0x90, 96, -64, 4, 0))
+    return Case("south_edge", as_posts(terrain), pose, registers,
+                check_south_edge)
+
+
 def all_cases():
     return ([workload_case()] + terrain_cases() + terrain_a_variants()
-            + [last_longest_case(), boundary_case(), window_corner_case()])
+            + [last_longest_case(), boundary_case(), window_corner_case(),
+               south_edge_case()])
 
 
 # ----------------------------------------------------------------- checks ----
@@ -311,6 +340,72 @@ def check_window_corner(frame, case):
     y = constants.y0[1] + (frame.descriptors.dy[~left] << constants.start_shift)
     assert ((x >> 18) >= 0).all() and ((x >> 18) <= 2).all(), "x leaves word 0"
     assert ((y >> 18) == 0).all(), "y leaves word 0"
+
+
+def config_fields(index, word):
+    """Fields of a beat read as config beat 8 or 9."""
+    if index == 8:
+        step_limit = model.field(word, 20, 11)
+        if step_limit == 0 or step_limit > model.MAX_STEPS:
+            step_limit = model.MAX_STEPS
+        return dict(start_shift=model.field(word, 0, 4),
+                    range_limit=model.field(word, 4, 16),
+                    step_limit=step_limit)
+    return dict(shade_base=model.field(word, 0, 8),
+                light_x=model.wrap(model.field(word, 8, 8), 8),
+                light_y=model.wrap(model.field(word, 16, 8), 8),
+                fog_shift=model.field(word, 24, 4),
+                clear_shift=model.field(word, 28, 4))
+
+
+def check_south_edge(frame, case):
+    constants = frame.constants
+    terrain = case.terrain.astype(np.int64)
+    left = frame.descriptors.eye == 0
+    assert (frame.steps[left] == 1).all(), "a left-eye ray takes a second step"
+    assert (frame.horizon[left] == model.ROWS).all(), "a left-eye column is open"
+    long_steps = 0
+    corner = int(terrain[56:63, 56:64].max()) << 4
+    for eye, dx, dy in zip(frame.descriptors.eye, frame.descriptors.dx,
+                           frame.descriptors.dy):
+        steps = model.march_ray(case.terrain, constants, int(eye), int(dx),
+                                int(dy))
+        first = steps[0]
+        if eye == 0:
+            x = first.x >> 18
+            assert first.y >> 18 == -1 and 0 <= x <= 62, \
+                "a left-eye ray starts elsewhere"
+            assert (terrain[0:2, x:x + 2] != terrain[4:6, x:x + 2]).any(), \
+                "rows 4 and 5 repeat a left-eye footprint"
+            continue
+        ray = constants.he + ((first.slope * first.r) >> 12)
+        assert ray - first.hs == (1 << 15) + 32, \
+            "a right-eye first clearance differs"
+        assert first.exponent == 6, \
+            "a right-eye first step is set by the block maximum"
+
+        # Block (7, 7) before its last row stands above every 8-post step
+        # in the south-west blocks
+        for step in steps:
+            if ((step.x >> 18) < 16 and (step.y >> 18) < 16
+                    and step.exponent == 7):
+                far = (constants.he + ((step.slope * step.r) >> 12)
+                       + (min(step.slope, 0) >> 5))
+                assert far < corner, \
+                    "a south-west step passes over block (7, 7)"
+                long_steps += 1
+    assert long_steps >= 100, "few 8-post steps in the south-west blocks"
+
+    # Post beats read as config beats 8 and 9
+    words = [sum(int(post) << (16 * i) for i, post in enumerate(beat))
+             for beat in terrain.reshape(-1, 4)]
+    marked = [(word >> 60, word) for word in words if word >> 60 in (8, 9)]
+    assert sorted(index for index, _ in marked) == [8, 9], \
+        "no post beat or more than one reads as config 8 or 9"
+    for index, word in marked:
+        for name, value in config_fields(index, word).items():
+            assert value != getattr(constants, name), \
+                "a beat read as config %d repeats %s" % (index, name)
 
 
 # ----------------------------------------------------------------- writing ----
