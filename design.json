@@ -76,7 +76,8 @@
       "+test=boundary_4k +seed=4",
       "+test=lite_domain +seed=5",
       "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=south_edge +seed=8"
     ]
   },
   "spec": "doc/spec.rst",

@@ -672,6 +672,7 @@ module orkney_tb;
       "short_rays":   test_short_rays();
       "lite_domain":  test_lite_domain();
       "resets":       test_resets();
+      "south_edge":   test_south_edge();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
@@ -1077,6 +1078,36 @@ module orkney_tb;
       fail("STATUS in the first access after both resets");
     check_reset_values("reset value after both resets", 1'b1);
     check_quiet(1000);
+  endtask
+
+  // rst_n alone with the pixel chain backed up, then eyes at the south edge
+  task automatic test_south_edge();
+    watchdog_cycles = 500_000;
+    power_up();
+    load_case(0, "south_edge");
+    program_case(0);
+
+    // pix_tready low until the record queue, the chain and the loops stall
+    u_pixel.held = 1'b1;
+    expect_frame(0, -1);
+    offer_pose(0);
+    while (!pix_tvalid)
+      @(posedge control_strobe);
+    wait_cycles(2000);
+    rst_n = 1'b0;
+    u_pose.cancel();
+    u_store.flush();
+    u_pixel.flush();
+    wait_cycles(4);
+    rst_n = 1'b1;
+    u_pixel.held = 1'b0;
+
+    // A pose in the first cycle after rst_n
+    expect_frame(0, next_phase());
+    offer_pose(0);
+    frame_begin_cycle = cycle;
+    wait_frames(1);
+    finish_frame_checks(0, 1'b0, 1'b1);
   endtask
 
 endmodule

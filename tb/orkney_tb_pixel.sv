@@ -48,6 +48,7 @@ module orkney_tb_pixel (
   bit          quiet;
   int          stall_percent;
   int          stall_left;
+  bit          held;
   int          silence;
   bit          in_reset;
 
@@ -65,6 +66,7 @@ module orkney_tb_pixel (
     quiet                  = 1'b0;
     stall_percent          = 0;
     stall_left             = 0;
+    held                   = 1'b0;
     silence                = 0;
     in_reset               = 1'b0;
     hold_pending           = 1'b0;
@@ -306,7 +308,9 @@ module orkney_tb_pixel (
   // Drive point, at the falling clk edge
   // ==========================================================================
   always @(posedge drive_strobe) begin
-    if (frame_loaded && frame_phase >= 0 && beat_count == BEATS - 1) begin
+    if (held) begin
+      pix_tready <= 1'b0;
+    end else if (frame_loaded && frame_phase >= 0 && beat_count == BEATS - 1) begin
       pix_tready <= (lite_edge_next == frame_phase[0]);
     end else if (stall_left > 0) begin
       stall_left--;
