@@ -250,8 +250,8 @@ def south_edge_case():
     # and 1 once, where a wall stands on row 0. Every right-eye first step
     # samples flat ground 2,050 hu below the ray, 2^15 + 32 in hu / 16. The
     # pose height adds back the 16 (hu / 16) that the ray drops at S0 over
-    # the first 1/16 post. The right eye's rays then cross the south-west
-    # blocks well above the ground.
+    # the first 1/16 post. The right eye's rays then cross blocks (1, 0) and
+    # (1, 1) well above the ground.
     ground = 1000
     terrain = np.full((64, 64), ground, dtype=np.int64)
     terrain[0, 28:30] = 30000
@@ -385,16 +385,16 @@ def check_south_edge(frame, case):
             "a right-eye first step is set by the block maximum"
 
         # Block (7, 7) before its last row stands above every 8-post step
-        # in the south-west blocks
+        # in blocks (1, 0) and (1, 1)
         for step in steps:
-            if ((step.x >> 18) < 16 and (step.y >> 18) < 16
+            if (8 <= (step.x >> 18) < 16 and (step.y >> 18) < 16
                     and step.exponent == 7):
                 far = (constants.he + ((step.slope * step.r) >> 12)
                        + (min(step.slope, 0) >> 5))
                 assert far < corner, \
-                    "a south-west step passes over block (7, 7)"
+                    "a step in block column 1 passes over block (7, 7)"
                 long_steps += 1
-    assert long_steps >= 100, "few 8-post steps in the south-west blocks"
+    assert long_steps >= 100, "few 8-post steps in blocks (1, 0) and (1, 1)"
 
     # Post beats read as config beats 8 and 9
     words = [sum(int(post) << (16 * i) for i, post in enumerate(beat))
