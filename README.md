@@ -10,17 +10,21 @@ The design has one top level (`orkney`), four placements of the hardened
 
 ![Routed top with its four partitions and 18 SRAMs, orkney run 35](runs/orkney_routed.png)
 
-**Status: Release 1.0, SIGNOFF PASS at both levels, one plan item open.**
+**Status: Release 1.0 is signed off; this commit is not.**
 Release 1.0 is commit e555555. One `make signoff` with the release bars,
 from an empty build folder in a fresh clone of that commit, rebuilt both
 levels to GDS and gave SIGNOFF PASS at `march` (march run 11) and at
 `orkney` (orkney run 35), and every project check passed
-(runs/release_1_0.rst). One item of the plan is not met and stands in
-`signoff/pending`: the clock trunk runs on Metal3 at twice the width and
-spacing, where the specification's floorplan asks for TopMetal1 and
-TopMetal2. A trial routed it on TopMetal2 without a signal above Metal5
-(runs/orkney_34_trunk_layers.rst), but the method is not yet in the flow.
-The design is therefore not fully signed off against its specification.
+(runs/release_1_0.rst). Its clock trunk runs on Metal3, where the
+specification's floorplan asks for TopMetal1 and TopMetal2. Since then the
+top's flow routes the trunk alone on the top metals, with both closed to
+every other net (runs/orkney_37_trunk_obstructions.rst), its TopMetal2
+straps are 6 um wide, and sign-off feeds its IR check at the strap ends,
+where 4 um straps dropped 1.12% against the top's 1.0% share
+(runs/orkney_38_end_feed.rst). The ECO also moves tie cells beside the
+macro pins that they hold and runs up to ten antenna rounds. No full
+build and sign-off of these changes is recorded at this commit, so the
+figures below are still those of Release 1.0.
 
 RTL freeze: the RTL is frozen at the commit that declares it in runs/README.rst
 (section "RTL freeze"). From then on an RTL change needs a reason from a
