@@ -16,14 +16,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # own regions, since the partitions' grids and pins own it over them.
 # The chip can feed the straps only at their west and east ends, since the
 # kit has no layer above TopMetal2. At 4 um they dropped 1.12% there against
-# the top's share of 1.0% (orkney run 38), so they are 6 um wide. The offset
-# of 12 um leaves the north margin room for the short VDD strap that the
-# channel repair adds over the partitions, which an offset of 10 does not
-# (PDN-0179).
+# the top's share of 1.0% (orkney run 38), so they are 6 um wide. The
+# channel repair adds a short VDD strap, 3 um wide, over the partitions in
+# the north margin at 1652.5 um whatever the offset. An offset of 10 um
+# leaves it no room (PDN-0179); one of 12 um left it 4.84 um from the last
+# VSS strap, under the 5.0 um that TM2.bR asks beside a strap wider than
+# 2.5 um (orkney run 39). At 13 um it lies 5.84 um and 5.16 um from its
+# neighbours.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -pitch 7.56  -offset 0 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 37.80 -offset 13.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.00 -pitch 40.00 -offset 12.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.00 -pitch 40.00 -offset 13.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

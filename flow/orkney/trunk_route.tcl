@@ -40,6 +40,49 @@ proc layer_range {minimum maximum} {
 # cell leaves the trunk's wide wires their spacing at the guide edges.
 set ::trunk_margin 7.2
 
+# The kit's TopMetal2 rule TM2.bR asks 5.0 um beside a line wider than
+# 2.5 um over a parallel run of more than 50 um. The detailed router holds
+# the trunk, a net with a non-default rule, to the layer's 2.0 um instead,
+# and ran it 2.66 um beside the first VSS strap for up to 190 um (orkney
+# run 39, four TM2.bR errors). Every such strap is therefore edged on both
+# long sides by an obstruction 3.0 um deep while the trunk is routed, so
+# that 2.0 um from the obstruction is 5.0 um from the strap.
+set ::strap_rule_width 2.5
+set ::strap_band       3.0
+
+proc strap_bands {layer} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set wide  [expr {round($::strap_rule_width * $dbu)}]
+  set band  [expr {round($::strap_band * $dbu)}]
+  set rects {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        set width  [expr {[$box xMax] - [$box xMin]}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        if {min($width, $height) <= $wide} {
+          continue
+        }
+        if {$width >= $height} {
+          lappend rects [list [$box xMin] [expr {[$box yMin] - $band}] [$box xMax] [$box yMin]]
+          lappend rects [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $band}]]
+        } else {
+          lappend rects [list [expr {[$box xMin] - $band}] [$box yMin] [$box xMin] [$box yMax]]
+          lappend rects [list [$box xMax] [$box yMin] [expr {[$box xMax] + $band}] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $rects
+}
+
 proc clear_spans {covered low high} {
   set spans {}
   set edge $low
@@ -116,6 +159,11 @@ proc close_top_metals {} {
       lappend rects [list $start [lindex $span 0] [$die xMax] [lindex $span 1]]
     }
 
+    if {$name eq "TopMetal2"} {
+      set bands [strap_bands $layer]
+      utl::info FLW 955 "trunk_route.tcl: [llength $bands] obstructions beside the wide TopMetal2 straps"
+      lappend rects {*}$bands
+    }
     foreach rect $rects {
       odb::dbObstruction_create $block $layer {*}$rect
       incr count
