@@ -58,15 +58,15 @@ layout into signoff/orkney_power.toml (``make power-sources``), which the
 configuration includes. The committed file was written from the new grid
 on the floorplan of run 35.
 
-The next table gives the figures. The new figure comes from the release
-run that follows (orkney run 39).
+The next table gives the figures. The last column comes from orkney run 39,
+the first whole build with the wider straps (orkney_39_release_trial.rst).
 
 ==============================  =============  ===============  ===============
 Figure                          Run 35, pins   Run 38, ends     Run 39, ends
 ==============================  =============  ===============  ===============
 Strap width                     4.00 um        4.00 um          6.00 um
-Worst static drop, VDD          0.067%         1.121%           see run 39
-Worst static drop, VSS          0.041%         1.084%           see run 39
+Worst static drop, VDD          0.067%         1.121%           0.818%
+Worst static drop, VSS          0.041%         1.084%           0.789%
 ==============================  =============  ===============  ===============
 
 The drop at the strap ends assumes that the chip holds each end at the

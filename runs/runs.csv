@@ -42,3 +42,5 @@ orkney_35,orkney,6_final,0.476,0.000,0.040,0,0,,release_1_0.rst
 orkney_36,orkney,5_2_route trial,,,,0,0,,orkney_36_trunk_flow.rst
 orkney_37,orkney,5_4_eco trial,,,,0,0,,orkney_37_trunk_obstructions.rst
 orkney_38,orkney,sign-off ir on run 35,,,,,,,orkney_38_end_feed.rst
+march_12,march,6_final,0.076,0.000,0.042,0,0,,orkney_39_release_trial.rst
+orkney_39,orkney,6_final,0.311,0.000,0.025,0,4,,orkney_39_release_trial.rst
