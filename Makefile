@@ -25,9 +25,15 @@ results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 eco = bash -c 'rm -f $(call results,$(1))/5_4_eco.odb && $(call orfs,$(1),CORNERS="$(2)" $(3) RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run) && \
                cp $(call results,$(1))/5_4_eco.odb $(call results,$(1))/5_route.odb'
 
+# Hold-only ECO pass of one level on the first pass's result:
+# $(call eco_hold,LEVEL,CORNERS[,VARIABLES])
+eco_hold = bash -c 'rm -f $(call results,$(1))/5_5_eco_hold.odb && $(call orfs,$(1),CORNERS="$(2)" $(3) ECO_HOLD_ONLY=1 \
+                    ECO_INPUT=5_4_eco.odb ECO_NAME=5_5_eco_hold RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_hold run) && \
+                    cp $(call results,$(1))/5_5_eco_hold.odb $(call results,$(1))/5_route.odb'
+
 .PHONY: all cases bench synth floorplan place cts route finish early check-floorplan ci signoff clean \
         synth-march floorplan-march place-march cts-march route-march eco-march finish-march views-march \
-        synth-orkney floorplan-orkney place-orkney cts-orkney route-orkney eco-orkney finish-orkney \
+        synth-orkney floorplan-orkney place-orkney cts-orkney route-orkney eco-orkney eco-hold-orkney finish-orkney \
         early-march early-orkney power-sources
 
 all: place
@@ -141,13 +147,21 @@ place-orkney: floorplan-orkney
 	$(STAGE) $(STAMPS)/orkney.place $(STAMPS)/orkney.floorplan $(ORKNEY_SETTINGS) -- \
 	  $(call orfs,orkney,do-place)
 
+# The top's tree stage and global routing repair on the slow corner alone.
+# With both corners loaded, clk_lite takes the slow corner's delays up to
+# its clock gate at the fast corner too: on s_axil_wdata[0] the capture
+# clock reached the gate at 2.48 ns instead of 1.17 ns, and the tree
+# stage's repair began at -2.916 ns and left ten hold buffers where three
+# meet sign-off's fast corner (orkney run 39, 1,236 hold buffers on the
+# AXI4-Lite paths). Fast-corner hold is repaired after the ECO, in a
+# session of its own (eco-hold-orkney).
 cts-orkney: place-orkney
 	$(STAGE) $(STAMPS)/orkney.cts $(STAMPS)/orkney.place $(ORKNEY_SETTINGS) -- \
-	  $(call orfs,orkney,do-cts)
+	  $(call orfs,orkney,CORNERS=slow do-cts)
 
 route-orkney: cts-orkney
 	$(STAGE) $(STAMPS)/orkney.route $(STAMPS)/orkney.cts $(ORKNEY_SETTINGS) -- \
-	  $(call orfs,orkney,do-route)
+	  $(call orfs,orkney,CORNERS=slow do-route)
 
 # The ECO trims late clock branches, moves tie cells beside the macro pins
 # that they hold and, in its new global route, routes the trunk alone
@@ -169,8 +183,18 @@ eco-orkney: route-orkney
 	  flow/orkney/tie_cells.tcl -- \
 	  $(call eco,orkney,slow,$(ORKNEY_ECO_HOOKS))
 
-finish-orkney: eco-orkney
-	$(STAGE) $(STAMPS)/orkney.finish $(STAMPS)/orkney.eco $(ORKNEY_SETTINGS) -- \
+# The slow ECO's clock trim moves the gated branches after every hold
+# repair that saw the fast corner, and left a Q to D hop in u_staging at
+# -0.024 ns of flat hold there (orkney run 39). A second ECO pass loads
+# the fast corner alone and repairs hold only, then routes again.
+eco-hold-orkney: eco-orkney
+	$(STAGE) $(STAMPS)/orkney.eco_hold $(STAMPS)/orkney.eco flow/eco.tcl \
+	  flow/orkney/trunk_route.tcl flow/orkney/trunk_first.tcl flow/orkney/trunk_release.tcl flow/orkney/trunk_open.tcl \
+	  flow/orkney/tie_cells.tcl -- \
+	  $(call eco_hold,orkney,fast,$(ORKNEY_ECO_HOOKS))
+
+finish-orkney: eco-hold-orkney
+	$(STAGE) $(STAMPS)/orkney.finish $(STAMPS)/orkney.eco_hold $(ORKNEY_SETTINGS) -- \
 	  $(call orfs,orkney,do-finish do-gds)
 
 # ============================================================================
@@ -181,7 +205,7 @@ floorplan: floorplan-march floorplan-orkney
 place:     place-march place-orkney
 cts:       cts-march cts-orkney
 route:     route-march route-orkney
-eco:       eco-march eco-orkney
+eco:       eco-march eco-orkney eco-hold-orkney
 finish:    finish-march finish-orkney
 
 # ============================================================================

@@ -3,7 +3,15 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+
+# The ECO runs on the routed database (5_3_fillcell.odb) and writes
+# 5_4_eco.odb. A second pass that repairs hold alone (ECO_HOLD_ONLY = 1),
+# in a session of another corner, reads the first pass's result and
+# writes a database of its own name (ECO_INPUT, ECO_NAME).
+set eco_input [expr {[env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_3_fillcell.odb"}]
+set eco_name  [expr {[env_var_exists_and_non_empty ECO_NAME] ? $::env(ECO_NAME) : "5_4_eco"}]
+set hold_only [expr {[env_var_exists_and_non_empty ECO_HOLD_ONLY] && $::env(ECO_HOLD_ONLY)}]
+load_design $eco_input 5_route.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -15,8 +23,8 @@ proc extract {} {
     set ::rcx_defined 1
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-  read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  write_spef $::env(RESULTS_DIR)/$::eco_name.spef
+  read_spef $::env(RESULTS_DIR)/$::eco_name.spef
 }
 
 proc report_scenes {label} {
@@ -56,10 +64,10 @@ set_placement_padding -global \
 # The trim edits the database directly, which leaves the estimator out
 # of step with it (EST-0104 at the next edit). The estimate is made again,
 # and the extracted values then replace it on every net they still fit.
-if {[info exists ::env(ECO_CLOCK_TCL)]} {
+if {!$hold_only && [info exists ::env(ECO_CLOCK_TCL)]} {
   source $::env(ECO_CLOCK_TCL)
   estimate_parasitics -placement
-  read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef $::env(RESULTS_DIR)/$::eco_name.spef
 }
 
 # ------------------------------------------------- rebuffer chains ----
@@ -121,7 +129,7 @@ foreach name $heads {
   }
 }
 puts "eco rebuffer chains: [llength $chain_cells] cells"
-if {[llength $chain_cells] > 0} {
+if {!$hold_only && [llength $chain_cells] > 0} {
   remove_buffers {*}$chain_cells
 }
 
@@ -133,9 +141,13 @@ if {[llength $chain_cells] > 0} {
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.23}]
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 0.04}]
 
-repair_design
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer" \
-  -skip_last_gasp
+# The hold-only pass leaves the clock, the rebuffer chains and setup as
+# the first pass left them.
+if {!$hold_only} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer" \
+    -skip_last_gasp
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 report_scenes repaired
 
@@ -190,13 +202,13 @@ source $::env(FASTROUTE_TCL)
 if {[env_var_exists_and_non_empty ECO_PRE_ROUTE_TCL]} {
   source $::env(ECO_PRE_ROUTE_TCL)
 }
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt \
+global_route -congestion_report_file $::env(REPORTS_DIR)/${::eco_name}_congestion.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 if {[env_var_exists_and_non_empty ECO_POST_ROUTE_TCL]} {
   source $::env(ECO_POST_ROUTE_TCL)
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${::eco_name}_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
@@ -251,7 +263,7 @@ for {set round 1} {$round <= 10 && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin 10
   route
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${::eco_name}_antennas.log
 if {[env_var_exists_and_non_empty ECO_ROUTED_TCL]} {
   source $::env(ECO_ROUTED_TCL)
 }
@@ -263,9 +275,9 @@ if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/$::eco_name.odb
 
 # --------------------------------------------------------- after ----
 extract
 report_scenes eco
-file delete -force $::env(RESULTS_DIR)/5_4_eco.spef
+file delete -force $::env(RESULTS_DIR)/$::eco_name.spef
