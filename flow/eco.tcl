@@ -70,6 +70,13 @@ if {!$hold_only && [info exists ::env(ECO_CLOCK_TCL)]} {
   read_spef $::env(RESULTS_DIR)/$::eco_name.spef
 }
 
+# Without the trim, the hold-only pass makes the estimate again after
+# the fillers are removed, or repair stops on EST-0104.
+if {$hold_only} {
+  estimate_parasitics -placement
+  read_spef $::env(RESULTS_DIR)/$::eco_name.spef
+}
+
 # ------------------------------------------------- rebuffer chains ----
 # Repair at global routing can string single-fanout rebuffer cells along
 # one path (22 of them, 3.1 ns, on the worst path of march run 9). Every
