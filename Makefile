@@ -186,12 +186,15 @@ eco-orkney: route-orkney
 # The slow ECO's clock trim moves the gated branches after every hold
 # repair that saw the fast corner, and left a Q to D hop in u_staging at
 # -0.024 ns of flat hold there (orkney run 39). A second ECO pass loads
-# the fast corner alone and repairs hold only, then routes again.
+# the fast corner alone and repairs hold only, then routes again. In trial
+# run 41 its margin of 0.04 ns came out at -0.000 ns after the new route,
+# and flat timing read an input path 43 ps below the ECO's own session
+# (pose_data[50], -0.043 ns), so the pass repairs to 0.10 ns.
 eco-hold-orkney: eco-orkney
 	$(STAGE) $(STAMPS)/orkney.eco_hold $(STAMPS)/orkney.eco flow/eco.tcl \
 	  flow/orkney/trunk_route.tcl flow/orkney/trunk_first.tcl flow/orkney/trunk_release.tcl flow/orkney/trunk_open.tcl \
 	  flow/orkney/tie_cells.tcl -- \
-	  $(call eco_hold,orkney,fast,$(ORKNEY_ECO_HOOKS))
+	  $(call eco_hold,orkney,fast,$(ORKNEY_ECO_HOOKS) ECO_HOLD_MARGIN=0.10)
 
 finish-orkney: eco-hold-orkney
 	$(STAGE) $(STAMPS)/orkney.finish $(STAMPS)/orkney.eco_hold $(ORKNEY_SETTINGS) -- \
