@@ -45,3 +45,5 @@ orkney_38,orkney,sign-off ir on run 35,,,,,,,orkney_38_end_feed.rst
 march_12,march,6_final,0.076,0.000,0.042,0,0,,orkney_39_release_trial.rst
 orkney_39,orkney,6_final,0.311,0.000,0.025,0,4,,orkney_39_release_trial.rst
 orkney_41,orkney,6_final trial,0.794,0.000,0.033,0,0,,orkney_41_hold_passes.rst
+march_13,march,6_final,0.076,0.000,0.042,0,0,,orkney_40_signed_off.rst
+orkney_40,orkney,6_final,0.311,0.000,0.025,0,0,,orkney_40_signed_off.rst

@@ -16,15 +16,28 @@ from an empty build folder in a fresh clone of that commit, rebuilt both
 levels to GDS and gave SIGNOFF PASS at `march` (march run 11) and at
 `orkney` (orkney run 35), and every project check passed
 (runs/release_1_0.rst). Its clock trunk runs on Metal3, where the
-specification's floorplan asks for TopMetal1 and TopMetal2. Since then the
-top's flow routes the trunk alone on the top metals, with both closed to
-every other net (runs/orkney_37_trunk_obstructions.rst), its TopMetal2
-straps are 6 um wide, and sign-off feeds its IR check at the strap ends,
-where 4 um straps dropped 1.12% against the top's 1.0% share
-(runs/orkney_38_end_feed.rst). The ECO also moves tie cells beside the
-macro pins that they hold and runs up to ten antenna rounds. No full
-build and sign-off of these changes is recorded at this commit, so the
-figures below are still those of Release 1.0.
+specification's floorplan asks for TopMetal1 and TopMetal2.
+
+Since then the top's flow routes the trunk alone on the top metals, kept
+5.0 um from the wide TopMetal2 straps, and the straps are 6 um wide and fed
+at their ends. The release build of commit 5d17d3a (march run 13 and
+orkney run 40, runs/orkney_40_signed_off.rst) gave SIGNOFF PASS at both
+levels with the release bars, with the trunk 95.9% on TopMetal1 and
+TopMetal2 and a static IR drop of 0.818% at the strap ends, but three of
+the project's own checks failed: clock skew over all flops 0.703 ns at
+the slow corner (limit 0.7 ns), the top's hold buffers 10.10% of its cell
+area (limit 10%), and flat hold at the fast corner. So that build is not
+a release either.
+
+This commit repairs the top's hold on the slow corner alone in the tree
+stage and global routing, and adds a fast-corner hold pass after the ECO.
+Trial run 41 of that flow (runs/orkney_41_hold_passes.rst, not built by
+`make signoff`) read skew 0.565 ns, hold buffers 3.10%, and sign-off
+slacks of +0.794 ns setup and +0.033 ns hold with every sign-off check
+passing but `record`, whose figures the change moves; flat hold at the
+fast corner still read -0.043 ns on an input path there, and the pass's
+margin was raised to 0.10 ns afterwards. No release build of this commit
+has been run.
 
 RTL freeze: the RTL is frozen at the commit that declares it in runs/README.rst
 (section "RTL freeze"). From then on an RTL change needs a reason from a
