@@ -37,6 +37,14 @@ on Metal3 instead of TopMetal2 (section 5.6), so the block is not fully
 signed off against its specification. The figures here carry the run that
 made them.
 
+The flow has changed since: the trunk runs on TopMetal1 and TopMetal2, the
+top's TopMetal2 straps are 6.00 um wide at an offset of 13 um, and the
+supply is fed at the strap ends. A release build of those changes (march
+run 13 and orkney run 40) gave SIGNOFF PASS at both levels, but three of
+the project's checks missed (clock skew 0.703 ns against 0.7 ns, the top's
+hold buffers 10.10% of its cell area, flat hold at the fast corner), so
+it is not a release. Sections 4.1, 4.2 and 5.6 give both layouts.
+
 2 Port budgets
 ==============
 
@@ -337,6 +345,14 @@ The top's TopMetal2 straps run from x = 10.08 to 8,366.88 um, the edges of
 the core, 10.08 um inside the die on either side. The first VSS strap spans
 y = 19.34 to 23.34 um and the first VDD strap 39.34 to 43.34 um, 42 VSS and
 41 VDD straps in all (orkney run 35).
+
+In the current flow (orkney run 40) the straps are 6.00 um wide at the same
+pitch: the first VSS strap spans y = 21.34 to 27.34 um and the last
+1,661.34 to 1,667.34 um, again 42 VSS and 41 VDD straps across the core.
+The grid's channel repair adds one short VDD strap, 3.00 um wide, over the
+partitions only (x = 835.28 to 7,943.88 um, y = 1,652.5 to 1,655.5 um). The
+offset of 13 um keeps it 5.16 um and 5.84 um from its neighbours, as the
+kit's TM2.bR asks beside a strap wider than 2.5 um.
 Over a partition only TopMetal2 runs, joined to the partition's TopMetal1
 straps by vias where they cross. In the partition the first VSS strap stands
 at x = 16.0 um and the first VDD strap at 34.9 um, 45 VDD and 46 VSS straps
@@ -365,7 +381,14 @@ are at the typical corner with the workload's power (224.4 mW for the
 block, orkney run 35). The top's figure holds the whole length of
 every TopMetal2 strap at the supply. The kit has no layer above TopMetal2,
 so the chip can feed the straps only at their west and east ends, reaching
-into the block's 10.08 um margin on TopMetal2. A strap of 4.00 um at 0.0145
+into the block's 10.08 um margin on TopMetal2. In orkney run 40, with 6.00 um
+straps, sign-off fed the IR check at 1 um inside both ends of each strap
+that spans the core (signoff/orkney_power.toml, written by
+scripts/power_sources.tcl) and read 0.818% (9.81 mV) on VDD and 0.789% on
+VSS at ``u_march1``, within the top's share. That figure assumes the chip
+holds every strap end at the supply. For the 4.00 um straps of Release 1.0
+the same check read 1.121% (orkney run 38). The estimate by hand that
+follows was made before those runs. A strap of 4.00 um at 0.0145
 ohm per square is 30.3 ohm over the core's 8,357 um, and each of the 41 VDD
 straps carries about 4.6 mA of the block's 187 mA. Fed at both ends with the
 load spread along it, a strap then drops about 17 mV (1.4%) at the middle,
@@ -570,6 +593,15 @@ trunk on TopMetal2 with two global routes, the trunk alone first and then
 every other net, with no signal net above Metal5 and no detailed-route
 violation. That method is not in the flow, and the released layout does
 not carry it.
+
+The current flow routes the trunk alone on TopMetal1 and TopMetal2 at the
+end of the tree stage, holds it out of the main global route, and returns
+it to the detailed router with both layers closed to every other net by
+obstructions outside its guides, and with 3.0 um obstructions beside every
+TopMetal2 strap wider than 2.5 um, so that the trunk keeps the 5.0 um that
+the kit's TM2.bR asks (flow/orkney/trunk_route.tcl). In orkney run 40 the
+18 trunk nets have 95.9% of their 8,167 um of wire on TopMetal1 or
+TopMetal2, no signal net runs above Metal5, and sign-off passed.
 
 5.7 Tap report
 --------------

@@ -81,3 +81,11 @@ fast corner) all come from the top's hold repair and clock trim, which
 orkney run 41 changes (orkney_41_hold_passes.rst): skew 0.565 ns, share
 3.10%, with sign-off slacks of +0.794 ns and +0.033 ns. That flow has not
 had a release build.
+
+Layout
+======
+
+runs/orkney_40_routed.png is the finished GDS of run 40, drawn by
+scripts/picture.py with the kit's layer properties at 2,400 pixels wide.
+
+.. image:: orkney_40_routed.png
