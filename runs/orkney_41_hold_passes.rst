@@ -88,7 +88,7 @@ worst hold is an input path: flat timing takes the AXI4 and pose budgets
 from the mean clock arrival of every register of both levels, and reads
 it 43 ps below the ECO's session of the top alone, where the pass had left
 -0.000 ns after its route. The Makefile therefore gives the fast pass a
-margin of 0.10 ns instead of 0.04 ns; that setting has not been built.
+margin of 0.10 ns instead of 0.04 ns, which trial run 42 below built.
 
 Tap report, extracted parasitics:
 
@@ -112,3 +112,32 @@ commit, its floorplan and placement came from commit c8837a8, and the fast
 pass's margin of 0.10 ns is not in it. Its figures differ from the record
 (setup +0.794 ns against +0.311 ns), so a release build of this flow must
 record its figures again.
+
+orkney run 42: the fast pass at 0.10 ns
+=======================================
+
+Run 42 repeats the fast hold-only pass of run 41 on run 41's slow ECO
+result (5_4_eco.odb) with ``ECO_HOLD_MARGIN=0.10``, on 4 threads, then
+finish. The pass read 213 endpoints failing at -0.068 ns as before,
+repaired to +0.100 ns, and after its route read +0.062 ns at the fast
+corner; its antenna rounds found 42, 3 and 0 nets. On the finished
+layout:
+
+.. code-block:: text
+
+   PASS  hold-buffer share of orkney 6.98%, within the limit of 10%
+   worst hold, whole design                 0.003  pose_data[68] -> u_view.pose_hold_q[68]$_DFFE_PN0P_/D
+   PASS  flat timing func fast: every hop and path at slack >= 0
+   PASS  flat timing func slow: every hop and path at slack >= 0
+   PASS  flat timing shift fast: every hop and path at slack >= 0
+   PASS  flat timing shift slow: every hop and path at slack >= 0
+   figures: period_ns=8.51 setup_slack_ns=0.1522 hold_slack_ns=0.080588
+
+The last line is ``signoff run --only slack`` on this build. The top holds
+3,378 hold buffers, against 1,441 after the 0.04 ns pass, and its
+sign-off setup slack fell from +0.794 ns to +0.152 ns: the fast pass sees
+only the fast corner, so it cannot protect setup at the slow corner. Flat
+hold at the fast corner passes by 3 ps, on an input path, and at the slow
+corner by 100 ps. The tap report, the other sign-off checks and the
+project's other checks were not run on run 42; its clock tree is that of
+run 41.

@@ -35,8 +35,11 @@ Trial run 41 of that flow (runs/orkney_41_hold_passes.rst, not built by
 `make signoff`) read skew 0.565 ns, hold buffers 3.10%, and sign-off
 slacks of +0.794 ns setup and +0.033 ns hold with every sign-off check
 passing but `record`, whose figures the change moves; flat hold at the
-fast corner still read -0.043 ns on an input path there, and the pass's
-margin was raised to 0.10 ns afterwards. No release build of this commit
+fast corner still read -0.043 ns on an input path there. With the pass's
+margin at 0.10 ns, as in this commit, trial run 42 passed flat timing in
+both modes at both corners (fast hold +0.003 ns) with hold buffers at
+6.98%, but the top's sign-off setup slack fell to +0.152 ns, since the
+fast pass cannot see the slow corner. No release build of this commit
 has been run.
 
 RTL freeze: the RTL is frozen at the commit that declares it in runs/README.rst
@@ -127,8 +130,8 @@ through global placement with the flow check (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies),
 `signoff run --early` on both levels, and the floorplan check of both placed
 levels. The bench's coverage and mutants at both levels run beside the
-flow. From a clean clone of commit d19bce0 on 3 threads, beside a full
-build, it passed 8 of 8 parts in 19 minutes. Other targets: `make cases`, `make bench`, `make synth`,
+flow. From a clean clone of commit 7879076 on 3 threads, beside other
+builds, it passed 8 of 8 parts in 18 minutes. Other targets: `make cases`, `make bench`, `make synth`,
 `make place`, `make cts`, `make route`, `make finish`, `make early`,
 `make check-floorplan`, `make checks` (the project's own sign-off scripts:
 scan shift, four-state reset, tap report, flat timing, hold-buffer share,
