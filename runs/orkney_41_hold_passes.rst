@@ -138,6 +138,29 @@ The last line is ``signoff run --only slack`` on this build. The top holds
 sign-off setup slack fell from +0.794 ns to +0.152 ns: the fast pass sees
 only the fast corner, so it cannot protect setup at the slow corner. Flat
 hold at the fast corner passes by 3 ps, on an input path, and at the slow
-corner by 100 ps. The tap report, the other sign-off checks and the
-project's other checks were not run on run 42; its clock tree is that of
-run 41.
+corner by 100 ps.
+
+The tap report (``make clock-report``) on run 42 afterwards:
+
+.. code-block:: text
+
+   tap_spread_ns (slow)        0.010      0.100     pass
+   insertion_ns (slow)         4.859      5.100     pass
+   skew_ns (slow)              0.589      0.700     pass
+   tap_spread_ns (fast)        0.005      0.100     pass
+   insertion_ns (fast)         2.175      5.100     pass
+   skew_ns (fast)              0.262      0.700     pass
+
+The hold pass moved the top's last register from 4.839 to 4.859 ns, so
+skew keeps 111 ps and insertion 241 ps.
+
+The top's record figures were then renewed from run 42 with
+``signoff run --only slack,power,size --record`` and
+``--only routing,exceptions --record``: setup +0.1522 ns, hold
++0.0806 ns, wire length 2.2247e6 um, 3,244 excepted endpoints. The power
+from that run (12.9 mW) is not the workload's, because the bench did not
+run and the power check had no activity from it, so runs/signoff.csv
+keeps 224.474 mW from run 39.
+
+The other sign-off checks and the scan, reset, utilization and layer
+checks were not run on run 42.

@@ -17,13 +17,13 @@ orkney,bench_steps_per_kcycle,3972
 orkney,cell_area_um2,811810
 orkney,core_area_um2,1.3836e+07
 orkney,die_area_um2,1.4069e+07
-orkney,excepted_endpoints,3226
+orkney,excepted_endpoints,3244
 orkney,exceptions,8
-orkney,hold_slack_ns,0.025433
+orkney,hold_slack_ns,0.080588
 orkney,max_delays_ns,10
 orkney,period_ns,8.51
 orkney,power_mw,224.474
-orkney,setup_slack_ns,0.310599
+orkney,setup_slack_ns,0.152204
 orkney,synth_cells,18695
 orkney,timed_endpoints,30084
-orkney,wire_length_um,2.37624e+06
+orkney,wire_length_um,2.22474e+06
