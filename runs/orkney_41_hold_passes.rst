@@ -158,9 +158,32 @@ The top's record figures were then renewed from run 42 with
 ``signoff run --only slack,power,size --record`` and
 ``--only routing,exceptions --record``: setup +0.1522 ns, hold
 +0.0806 ns, wire length 2.2247e6 um, 3,244 excepted endpoints. The power
-from that run (12.9 mW) is not the workload's, because the bench did not
-run and the power check had no activity from it, so runs/signoff.csv
-keeps 224.474 mW from run 39.
+from that run (12.9 mW) leaves out the partitions (see below), so
+runs/signoff.csv keeps 224.474 mW from run 39.
 
-The other sign-off checks and the scan, reset, utilization and layer
-checks were not run on run 42.
+A whole ``signoff run signoff/orkney.toml`` on run 42 followed, beside
+the partition's release build, without the partition's own sign-off report
+in that folder:
+
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 5075 s
+           error run: klayout exited with -9: ... Memory Usage (7848348K) : Starting cont/contbar general derivations
+   ERROR lvs          11 of 12 items passed, 3976 s
+           error inside/march: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   FAIL  levels       0 of 1 items passed, 0 s
+   FAIL  record       14 of 16 items passed, 0 s
+           fail cell_area_um2: 7.8979e+05, recorded as 8.1181e+05 (within 1.62e+04)
+           fail power_mw: 12.911, recorded as 224.47 (within 4.49)
+   SIGNOFF FAIL orkney (not signed off): 27 passed; failed: drc, lvs, levels, record; not applicable: frozen, rebuilt, faults
+
+The other 27 checks passed, among them routing, antenna, electrical,
+slack, gatesim and ir. The DRC deck was killed for memory, since three
+sign-off runs and a build shared the machine. LVS and levels want the
+partition's own sign-off of the same GDS, which that folder lacked, and
+the power figure counts the partitions only from that report (four times
+52.9 mW), so it is not the workload's power. The cell area fell 2.7% with
+the smaller hold repair, so runs/signoff.csv takes run 42's cell area
+(789,794 um2) and timed endpoints (30,095) and keeps the power of run 39.
+DRC and LVS of run 42 stay unchecked, and the scan, reset, utilization
+and layer checks were not run on it.

@@ -14,7 +14,7 @@ march,synth_cells,45848
 march,timed_endpoints,30649
 march,wire_length_um,2.6616e+06
 orkney,bench_steps_per_kcycle,3972
-orkney,cell_area_um2,811810
+orkney,cell_area_um2,789794
 orkney,core_area_um2,1.3836e+07
 orkney,die_area_um2,1.4069e+07
 orkney,excepted_endpoints,3244
@@ -25,5 +25,5 @@ orkney,period_ns,8.51
 orkney,power_mw,224.474
 orkney,setup_slack_ns,0.152204
 orkney,synth_cells,18695
-orkney,timed_endpoints,30084
+orkney,timed_endpoints,30095
 orkney,wire_length_um,2.22474e+06
