@@ -24,26 +24,18 @@ signal that crosses a partition edge leaves a flop and is captured by a flop
 flop-to-flop path across a channel of 39.84 um, under the specification's
 limit of 40 um. Flat timing of the top and the four partitions with
 extracted parasitics meets setup and hold on all 18 hops, in both modes at
-both corners (orkney run 35). The least hop slack is 3.007 ns for setup, at
+both corners (orkney run 44). The least hop slack is 3.018 ns for setup, at
 the slow corner on the pixel chain from ``u_march1`` to ``u_march2``, and
-0.425 ns for hold, at the fast corner on the refill chain from the top into
-``u_march0``.
+0.320 ns for hold, at the fast corner on the pixel chain from ``u_march3``
+into the top.
 
-The block passed sign-off. One clean build and sign-off of commit e555555,
-whose runs are march run 11 for the partition and orkney run 35 for the top,
-gave SIGNOFF PASS at both levels, and every one of the project's own checks
-passed (section 8). One point of the plan is not met: the clock trunk runs
-on Metal3 instead of TopMetal2 (section 5.6), so the block is not fully
-signed off against its specification. The figures here carry the run that
-made them.
-
-The flow has changed since: the trunk runs on TopMetal1 and TopMetal2, the
-top's TopMetal2 straps are 6.00 um wide at an offset of 13 um, and the
-supply is fed at the strap ends. A release build of those changes (march
-run 13 and orkney run 40) gave SIGNOFF PASS at both levels, but three of
-the project's checks missed (clock skew 0.703 ns against 0.7 ns, the top's
-hold buffers 10.10% of its cell area, flat hold at the fast corner), so
-it is not a release. Sections 4.1, 4.2 and 5.6 give both layouts.
+The block is signed off as Release 1.1. One clean build and sign-off of
+commit a45b06e, whose runs are march run 15 for the partition and orkney
+run 44 for the top, gave SIGNOFF PASS at both levels, and every one of the
+project's own checks passed (section 8). The clock trunk runs on TopMetal1
+and TopMetal2 (section 5.6). The figures here carry the run that made them.
+Floorplan figures that did not change since Release 1.0 carry its runs
+(march run 11 and orkney run 35).
 
 2 Port budgets
 ==============
@@ -70,10 +62,10 @@ terms that the hop's data path must cover are built up in the next table.
 Term                                                   Value       Derivation
 =====================================================  ==========  ===========================================
 Unshared top branch on each side                       1.18 ns     latest tap arrival at the slow corner,
-                                                                   root and stem included (orkney run 35)
+                                                                   root and stem included (orkney run 44)
 OCV, early launch and late capture                     0.12 ns     5% of 1.18 ns on each side
 Tap spread                                             0.10 ns     the specification's limit
-                                                                   (7 ps measured, orkney run 35)
+                                                                   (10 ps measured, orkney run 44)
 Hold uncertainty                                       0.05 ns     the specification's
 Hold window                                            0.27 ns     sum of the three rows above
 =====================================================  ==========  ===========================================
@@ -332,7 +324,7 @@ half the pitch.
 =========  ==========  ==========  ========  ========  ==============================================
 Level      Layer       Direction   Width     Pitch     Extent and use
 =========  ==========  ==========  ========  ========  ==============================================
-Top        TopMetal2   horizontal  4.00 um   40.00 um  whole core width, the block's supply pins
+Top        TopMetal2   horizontal  6.00 um   40.00 um  whole core width, the block's supply pins
 Top        TopMetal1   vertical    2.20 um   37.80 um  the top's own regions
 Top        TopMetal1   vertical    2.20 um   18.90 um  over each staging SRAM, across its Metal4 pins
 Top        Metal1      horizontal  0.44 um   7.56 um   rails of the top's own rows
@@ -343,16 +335,14 @@ Partition  Metal1      horizontal  0.44 um   7.56 um   rails
 
 The top's TopMetal2 straps run from x = 10.08 to 8,366.88 um, the edges of
 the core, 10.08 um inside the die on either side. The first VSS strap spans
-y = 19.34 to 23.34 um and the first VDD strap 39.34 to 43.34 um, 42 VSS and
-41 VDD straps in all (orkney run 35).
-
-In the current flow (orkney run 40) the straps are 6.00 um wide at the same
-pitch: the first VSS strap spans y = 21.34 to 27.34 um and the last
-1,661.34 to 1,667.34 um, again 42 VSS and 41 VDD straps across the core.
-The grid's channel repair adds one short VDD strap, 3.00 um wide, over the
-partitions only (x = 835.28 to 7,943.88 um, y = 1,652.5 to 1,655.5 um). The
-offset of 13 um keeps it 5.16 um and 5.84 um from its neighbours, as the
-kit's TM2.bR asks beside a strap wider than 2.5 um.
+y = 21.34 to 27.34 um and the last 1,661.34 to 1,667.34 um, 42 VSS and
+41 VDD straps across the core (orkney runs 40 and 44). The grid's channel
+repair adds one short VDD strap, 3.00 um wide, over the partitions only
+(x = 835.28 to 7,943.88 um, y = 1,652.5 to 1,655.5 um). The offset of
+13 um keeps it 5.16 um and 5.84 um from its neighbours, as the kit's
+TM2.bR asks beside a strap wider than 2.5 um. Release 1.0 had 4.00 um
+straps at the same pitch, the first VSS strap at y = 19.34 to 23.34 um
+(orkney run 35).
 Over a partition only TopMetal2 runs, joined to the partition's TopMetal1
 straps by vias where they cross. In the partition the first VSS strap stands
 at x = 16.0 um and the first VDD strap at 34.9 um, 45 VDD and 46 VSS straps
@@ -368,33 +358,26 @@ its measured drop.
 =========  =======  ==========================  =================================================
 Level      Share    Measured                    Conditions
 =========  =======  ==========================  =================================================
-Partition  2.0%     0.048% (0.57 mV)            march run 11, sign-off, VSS, ideal supply at its
+Partition  2.0%     0.05% (0.57 mV)             march run 15, sign-off, VSS, ideal supply at its
                                                 TopMetal1 pins
-Top        1.0%     0.067% (0.80 mV), estimate  orkney run 35, sign-off, VDD, each partition as
-                                                its abstract drawing 52.9 mW (march run 11),
-                                                ideal supply along every TopMetal2 strap
+Top        1.0%     0.82% (9.82 mV), estimate   orkney run 44, sign-off, VDD, each partition as
+                                                its abstract drawing 52.9 mW (march run 15),
+                                                supply at both ends of every TopMetal2 strap
 =========  =======  ==========================  =================================================
 
-Each figure is that of the worse rail. The other rail drops 0.045%
-(0.54 mV) in the partition and 0.041% (0.49 mV) in the top. Both levels
-are at the typical corner with the workload's power (224.4 mW for the
-block, orkney run 35). The top's figure holds the whole length of
-every TopMetal2 strap at the supply. The kit has no layer above TopMetal2,
-so the chip can feed the straps only at their west and east ends, reaching
-into the block's 10.08 um margin on TopMetal2. In orkney run 40, with 6.00 um
-straps, sign-off fed the IR check at 1 um inside both ends of each strap
-that spans the core (signoff/orkney_power.toml, written by
-scripts/power_sources.tcl) and read 0.818% (9.81 mV) on VDD and 0.789% on
-VSS at ``u_march1``, within the top's share. That figure assumes the chip
-holds every strap end at the supply. For the 4.00 um straps of Release 1.0
-the same check read 1.121% (orkney run 38). The estimate by hand that
-follows was made before those runs. A strap of 4.00 um at 0.0145
-ohm per square is 30.3 ohm over the core's 8,357 um, and each of the 41 VDD
-straps carries about 4.6 mA of the block's 187 mA. Fed at both ends with the
-load spread along it, a strap then drops about 17 mV (1.4%) at the middle,
-and fed at one end about 69 mV (5.8%). This is an estimate by hand, not a
-run. The chip must feed every strap at both ends, and by this estimate the
-top's share of 1.0% is exceeded even then.
+Each figure is that of the worse rail. The other rail drops 0.54 mV in
+the partition and 0.79% (9.47 mV) in the top. Both levels are at the
+typical corner with the workload's power. The kit has no layer above TopMetal2, so the chip can
+feed the straps only at their west and east ends, reaching into the
+block's 10.08 um margin on TopMetal2. Sign-off therefore feeds the IR
+check at 1 um inside both ends of each strap that spans the core
+(signoff/orkney_power.toml, written by scripts/power_sources.tcl), and
+the figure assumes that the chip holds every strap end at the supply.
+With the supply along the whole length of every strap, Release 1.0's
+4.00 um straps read 0.067% (orkney run 35), and fed at their ends
+1.121% (orkney run 38), over the top's share. A strap fed at one end
+only would drop about four times as much as one fed at both, so the chip
+must feed both ends.
 
 5 Clock
 =======
@@ -405,17 +388,17 @@ top's share of 1.0% is exceeded even then.
 ``clk`` enters at the middle of the south edge (section 3.2) and is timed
 with an ``sg13g2_buf_4`` driving it. The figures that the chip's tree must
 meet are given in the next table, from the tap report on the routed top
-and partition with extracted parasitics (orkney run 35, on march run 11).
+and partition with extracted parasitics (orkney run 44, on march run 15).
 
 ==============================  ==================  ==================  ==========
 Figure                          Slow                Fast                Limit
 ==============================  ==================  ==================  ==========
-Tap arrival at the partitions   1.171 to 1.179 ns   0.545 to 0.549 ns
-Tap spread                      7 ps                4 ps                100 ps
-Insertion delay, latest flop    4.899 ns            2.181 ns            5.1 ns
-Skew over all flops             0.649 ns            0.267 ns            0.7 ns
-Partitions' registers           4.277 to 4.637 ns   1.945 to 2.114 ns
-Top's registers                 4.250 to 4.899 ns   1.914 to 2.181 ns
+Tap arrival at the partitions   1.169 to 1.179 ns   0.535 to 0.540 ns
+Tap spread                      10 ps               5 ps                100 ps
+Insertion delay, latest flop    4.859 ns            2.175 ns            5.1 ns
+Skew over all flops             0.589 ns            0.262 ns            0.7 ns
+Partitions' registers           4.274 to 4.638 ns   1.935 to 2.105 ns
+Top's registers                 4.270 to 4.859 ns   1.913 to 2.175 ns
 ==============================  ==================  ==================  ==========
 
 The whole report of that run is kept with the run records
@@ -425,7 +408,8 @@ In orkney run 32 the 32 registers behind the split copy of one clock gate
 (``u_pixels.march_cycles``) arrived at 5.39 ns and missed both limits. The
 timing ECO now removes delay stages from every top branch whose latest
 register arrives after the earliest top register plus 0.65 ns, at most
-5.05 ns, on the extracted routed top (four branches in orkney run 35). The
+5.05 ns, on the extracted routed top (four branches in orkney run 35, none
+in orkney run 44, whose top registers span 4.270 to 4.859 ns). The
 top's tree is balanced to a target of about 4.4 ns at the slow corner,
 which is the tap arrival plus the partition's register mean of 3.077 ns
 (march run 11). The tap report reads the flow's nominal extraction; the
@@ -439,7 +423,7 @@ The block's port budgets count from the mean arrival at its registers,
 about 4.4 ns after the ``clk`` pin at the slow corner. The chip's tree must
 therefore reach the ``clk`` pin earlier than the chip registers that face the
 AXI4 read, pose and compositor ports, by the block's insertion delay. The
-block's delay falls to less than half at the fast corner (2.181 ns latest),
+block's delay falls to less than half at the fast corner (2.175 ns latest),
 so the chip's offset must be built to track it, and the chip's hold margin
 on these ports is checked at both corners against the block's timing views.
 The AXI4-Lite master is clocked by ``clk_lite_out``, or by a copy of its
@@ -574,34 +558,24 @@ pin at the slow corner and 1.317 to 1.484 ns at the fast one (march run 11).
 5.6 Routing layers
 ------------------
 
-Clock nets keep the signal layers, Metal2 to Metal5, and the trunk runs in
-the south band on them. Given TopMetal1 and TopMetal2 for clock nets, the
-global router routed all trunks but one on the signal layers anyway and
-also took 17 signal nets above Metal5 (orkney run 27), so the clock layers
-were brought down to the signal layers' range. The trunk's 18 nets (root,
-centre, level 1 and level 2) route at twice the width and spacing of the
-default rule. At the default rule every east segment ran 8 to 33 ps slower
-than its west twin on the same layer, from its neighbours' coupling, and
-the taps spread by 149 ps (orkney run 31). With the rule they spread by
-7 ps at the slow corner (orkney run 35).
+The flow routes the trunk's 18 nets (root, centre, level 1 and level 2)
+alone on TopMetal1 and TopMetal2 at the end of the tree stage, holds them
+out of the main global route, and returns them to the detailed router with
+both layers closed to every other net by obstructions outside their guides.
+Obstructions of 3.0 um beside every TopMetal2 strap wider than 2.5 um keep
+the trunk 5.0 um from the straps, as the kit's TM2.bR asks
+(flow/orkney/trunk_route.tcl). Every other clock net and every signal net
+keeps Metal2 to Metal5. In orkney run 44 the trunk has 95.9% of its
+8,167 um of wire on TopMetal1 or TopMetal2, no signal net runs above Metal5
+or over a partition, and the taps spread by 10 ps at the slow corner.
 
-The trunk therefore lies on Metal3, not on TopMetal2 as the plan puts it,
-and this item is open. In orkney run 35 the 18 trunk nets have 7,311 um of
-wire on Metal3 and 154 um on Metal2 at the buffer and tap pins, and none on
-TopMetal1 or TopMetal2. A trial outside the flow (orkney run 34) routed the
-trunk on TopMetal2 with two global routes, the trunk alone first and then
-every other net, with no signal net above Metal5 and no detailed-route
-violation. That method is not in the flow, and the released layout does
-not carry it.
-
-The current flow routes the trunk alone on TopMetal1 and TopMetal2 at the
-end of the tree stage, holds it out of the main global route, and returns
-it to the detailed router with both layers closed to every other net by
-obstructions outside its guides, and with 3.0 um obstructions beside every
-TopMetal2 strap wider than 2.5 um, so that the trunk keeps the 5.0 um that
-the kit's TM2.bR asks (flow/orkney/trunk_route.tcl). In orkney run 40 the
-18 trunk nets have 95.9% of their 8,167 um of wire on TopMetal1 or
-TopMetal2, no signal net runs above Metal5, and sign-off passed.
+Release 1.0 ran the trunk on Metal3 at twice the width and spacing of the
+default rule instead (orkney run 35, 7 ps of spread), because the global
+router, given TopMetal1 and TopMetal2 for clock nets, routed all trunks but
+one on the signal layers anyway and took 17 signal nets above Metal5
+(orkney run 27). At the default rule every east segment had run 8 to 33 ps
+slower than its west twin from its neighbours' coupling, and the taps
+spread by 149 ps (orkney run 31).
 
 5.7 Tap report
 --------------
@@ -694,7 +668,8 @@ would end on a synchronizer's first stage. The top's chains take its own
 6,240 flops in the same way. A lockup latch (``sg13g2_dllrq_1``) stands in
 chain 0 where the ``clk_lite`` flops meet the ``clk`` flops, and it takes
 no shift cycle. The scan shift simulation traced and shifted all 20 chains
-of orkney run 35 for 3,758 cycles at 40 ns with no error, and passed.
+of orkney runs 35 and 44 for 3,758 cycles at 40 ns with no error, and
+passed.
 
 The longest chain sets the shift length at 1,831 cycles, which is 73.2 us at
 25 MHz.
@@ -714,38 +689,38 @@ at the typical corner only. The SRAM's fast view is
 characterized at -55 C, not at the cells' -40 C.
 
 The checks behind this document come from one ``make signoff`` of commit
-e555555 from an empty build folder, with the release settings. Its builds
-are march run 11 and orkney run 35. It ran the sign-off at both levels and
+a45b06e from an empty build folder, with the release settings. Its builds
+are march run 15 and orkney run 44. It ran the sign-off at both levels and
 the project's own checks beside the top's sign-off, with the results listed
 in the next table.
 
 ==========================================  ======  ====================================================
 Check                                       Result  Figures
 ==========================================  ======  ====================================================
-Sign-off of ``march`` (march run 11)        PASS    30 checks passed, 4 not applicable
-Sign-off of ``orkney`` (orkney run 35)      PASS    31 checks passed, 3 not applicable
+Sign-off of ``march`` (march run 15)        PASS    30 checks passed, 4 not applicable
+Sign-off of ``orkney`` (orkney run 44)      PASS    31 checks passed, 3 not applicable
 Scan shift, partition                       PASS    4 chains, 3,758 cycles at 40 ns, no error
 Scan shift, block                           PASS    20 chains, 3,758 cycles at 40 ns, no error
 Four-state reset simulation                 PASS    every control output known from the first cycle
                                                     after release
 Tap report                                  PASS    figures of section 5.1
 Flat timing, func and shift, slow and fast  PASS    all 18 hops, worst setup +0.191 ns (func slow),
-                                                    worst hold +0.005 ns (fast)
-Hold-buffer share of cell area              PASS    9.10% in the partition, 9.55% in the top,
+                                                    worst hold +0.003 ns (fast)
+Hold-buffer share of cell area              PASS    9.10% in the partition, 6.98% in the top,
                                                     limit 10%
 Utilization and channels                    PASS    partition 53.8% placed and 61.9% routed,
                                                     channels 39.8 um, limit 40 um
-Top routing layers                          PASS    signals at or below Metal5 and off the partitions
+Top routing layers                          PASS    signals at or below Metal5 and off the partitions,
+                                                    trunk 95.9% on TopMetal1 and TopMetal2
 ==========================================  ======  ====================================================
 
 The checks not applicable were ``frozen``, ``rebuilt`` and ``faults`` at
 both levels, and ``levels`` in the partition, which contains no hardened
-block. The worst flat hold of +0.005 ns lies inside the top
-(``u_pixels.cycles_q[20]`` to ``u_pixels.march_cycles[20]``). The layers
-check does not ask for the trunk's layer, which is open (section 5.6). The
-block has not been placed in a chip, the chip's tree has not been timed
-against it, and the drop along the TopMetal2 straps with the supply at their
-ends (section 4.2) has not been analysed.
+block. The worst flat hold of +0.003 ns is on the pose input
+(``pose_data[68]`` to ``u_view.pose_hold_q[68]``), where flat timing takes
+the budget from the mean clock arrival of every register of both levels.
+The block has not been placed in a chip, and the chip's tree has not been
+timed against it.
 
 9 Hand-off views
 ================
@@ -778,5 +753,5 @@ File                          Content
 ============================  ========================================================================
 
 The manifest names the runs whose databases the views come from. The views
-of the release come from march run 11 and orkney run 35, the runs whose
+of Release 1.1 come from march run 15 and orkney run 44, the runs whose
 figures this document gives.

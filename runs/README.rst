@@ -37,11 +37,15 @@ record      the run's record
 March run 11 and orkney run 35 are the build of Release 1.0, one
 ``make signoff`` with the release bars from an empty build folder
 (release_1_0.rst); their figures come from that run's sign-off and the
-project's checks.
+project's checks. March run 15 and orkney run 44 are the build of Release
+1.1 in the same way (release_1_1.rst). March run 14 and orkney run 43, an
+earlier build of the same flow, stopped in the top's sign-off when its
+machine was shut down; its folder was lost, and it has no row.
 
-The worst paths and pictures of the placed levels are in this folder as
-well (worst_paths_march.txt, worst_paths_orkney.txt, march.png,
-orkney.png).
+The worst sign-off paths of each mode and corner in the Release 1.1 runs
+(worst_paths_march.txt, worst_paths_orkney.txt), the pictures of the
+placed levels (march.png, orkney.png) and of the routed top
+(orkney_routed.png) are in this folder as well.
 
 RTL freeze
 ==========

@@ -48,3 +48,5 @@ orkney_41,orkney,6_final trial,0.794,0.000,0.033,0,0,,orkney_41_hold_passes.rst
 march_13,march,6_final,0.076,0.000,0.042,0,0,,orkney_40_signed_off.rst
 orkney_40,orkney,6_final,0.311,0.000,0.025,0,0,,orkney_40_signed_off.rst
 orkney_42,orkney,6_final trial,0.152,0.000,0.081,0,0,,orkney_41_hold_passes.rst
+march_15,march,6_final,0.076,0.000,0.042,0,0,,release_1_1.rst
+orkney_44,orkney,6_final,0.152,0.000,0.081,0,0,,release_1_1.rst

@@ -8,39 +8,24 @@ the shaded terrain layer to the display compositor, eight pixels per beat.
 The design has one top level (`orkney`), four placements of the hardened
 `march` partition and 18 two-port 512 x 32 SRAMs.
 
-![Routed top with its four partitions and 18 SRAMs, orkney run 35](runs/orkney_routed.png)
+![Routed top with its four partitions and 18 SRAMs, orkney run 44](runs/orkney_routed.png)
 
-**Status: Release 1.0 is signed off; this commit is not.**
-Release 1.0 is commit e555555. One `make signoff` with the release bars,
+**Status: Release 1.1 is signed off.**
+Release 1.1 is commit a45b06e. One `make signoff` with the release bars,
 from an empty build folder in a fresh clone of that commit, rebuilt both
-levels to GDS and gave SIGNOFF PASS at `march` (march run 11) and at
-`orkney` (orkney run 35), and every project check passed
-(runs/release_1_0.rst). Its clock trunk runs on Metal3, where the
-specification's floorplan asks for TopMetal1 and TopMetal2.
+levels to GDS and gave SIGNOFF PASS at `march` (march run 15) and at
+`orkney` (orkney run 44), and every one of the project's own checks passed
+(runs/release_1_1.rst). The clock trunk has 95.9% of its wire on TopMetal1
+and TopMetal2, and the static IR drop with the supply at the strap ends is
+0.82% against the top's share of 1.0%. Later commits change only run
+records and documents.
 
-Since then the top's flow routes the trunk alone on the top metals, kept
-5.0 um from the wide TopMetal2 straps, and the straps are 6 um wide and fed
-at their ends. The release build of commit 5d17d3a (march run 13 and
-orkney run 40, runs/orkney_40_signed_off.rst) gave SIGNOFF PASS at both
-levels with the release bars, with the trunk 95.9% on TopMetal1 and
-TopMetal2 and a static IR drop of 0.818% at the strap ends, but three of
-the project's own checks failed: clock skew over all flops 0.703 ns at
-the slow corner (limit 0.7 ns), the top's hold buffers 10.10% of its cell
-area (limit 10%), and flat hold at the fast corner. So that build is not
-a release either.
-
-This commit repairs the top's hold on the slow corner alone in the tree
-stage and global routing, and adds a fast-corner hold pass after the ECO.
-Trial run 41 of that flow (runs/orkney_41_hold_passes.rst, not built by
-`make signoff`) read skew 0.565 ns, hold buffers 3.10%, and sign-off
-slacks of +0.794 ns setup and +0.033 ns hold with every sign-off check
-passing but `record`, whose figures the change moves; flat hold at the
-fast corner still read -0.043 ns on an input path there. With the pass's
-margin at 0.10 ns, as in this commit, trial run 42 passed flat timing in
-both modes at both corners (fast hold +0.003 ns) with hold buffers at
-6.98%, but the top's sign-off setup slack fell to +0.152 ns, since the
-fast pass cannot see the slow corner. No release build of this commit
-has been run.
+Release 1.0 (commit e555555, runs/release_1_0.rst) also passed at both
+levels, but with the clock trunk on Metal3. The release build of commit
+5d17d3a (march run 13 and orkney run 40) passed sign-off at both levels
+but missed three of the project's checks (skew 0.703 ns, the top's hold
+buffers 10.10%, flat hold at the fast corner), which the top's hold
+repair by corner (runs/orkney_41_hold_passes.rst) removed.
 
 RTL freeze: the RTL is frozen at the commit that declares it in runs/README.rst
 (section "RTL freeze"). From then on an RTL change needs a reason from a
@@ -49,68 +34,74 @@ report, a review or a failing test.
 ## Targets and results
 
 The next table gives the specification's targets against the release run.
-Partition figures come from the sign-off of march run 11 and top figures
-from the sign-off of orkney run 35, both on the routed layout with
-extracted parasitics and 5% OCV, built at commit e555555. The sign-off times
+Partition figures come from the sign-off of march run 15 and top figures
+from the sign-off of orkney run 44, both on the routed layout with
+extracted parasitics and 5% OCV, built at commit a45b06e. The sign-off times
 the top by the partition's timing views. The flat timing script times both
 levels' netlists together, and it and the tap report read the flow's
-nominal extraction at both corners.
+nominal extraction at both corners. The top's figures that rest on the
+partition's abstract and timing views (its sign-off slacks, power and IR
+drop) are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| March throughput (`bench_steps_per_kcycle`) | at least 3,950 | 3,972 | sign-off bench, march run 11 and orkney run 35 |
+| March throughput (`bench_steps_per_kcycle`) | at least 3,950 | 3,972 | sign-off bench, march run 15 and orkney run 44 |
 | Image against the reference model | every pixel, once | exact in all cases | sign-off bench, 11 of 11 items at both levels |
 | Coverage, lines and branches | 90% | 99.83% and 99.66% (march), 99.62% and 99.51% (top) | sign-off coverage, release run |
-| Mutants caught | 85% all, 70% control | 26 of 30 and 16 of 20 (march), 26 of 30 and 18 of 20 (top) | sign-off mutants, release run |
-| Partition setup, routed, both modes, all corners | 0 ns | +0.076 ns (func slow, an input port's budget path) | march run 11, sign-off |
-| Partition hold, routed, both modes, all corners | 0 ns | +0.042 ns (fast, SRAM data input) | march run 11, sign-off |
-| Partition slew, capacitance, fanout | 1 ns, Liberty, 8 | met | march run 11, sign-off |
-| Partition DRC, LVS, antennas, grid, equivalence, RTL match, crossings, gatesim | clean | all pass | march run 11, sign-off |
-| Partition static IR drop | 2.0% (its share of 3%) | 0.048%, ideal supplies at its TopMetal1 pins | march run 11, sign-off |
-| Partition power, workload | | 52.9 mW | march run 11, sign-off |
-| Partition hold buffers | at most 10% of cell area | 9.10% | `scripts/hold_share.tcl`, march run 11 |
-| Partition scan shift, 4 chains | every chain | pass | `scripts/scan_shift.sh march`, march run 11 |
-| Partition outline | 2,750,000 um2 at most | 2,733,613 um2 (1,734 x 1,576 um) | march run 11, sign-off goals |
-| Top outline | 5:1 strip, 14,150,000 um2 at most | 8,377 x 1,679 um (14.07 mm2), 4.99:1 | orkney run 35, sign-off goals |
-| Channels | at most 40 um | partitions 39.8 um, staging SRAMs 36.5 um | `scripts/check_utilization.tcl`, orkney run 35 |
-| Tap spread | 100 ps | 7 ps slow, 4 ps fast | tap report, orkney run 35 |
-| Clock insertion delay | 5.1 ns | 4.899 ns slow, 2.181 ns fast | tap report, orkney run 35 |
-| Clock skew, all flops of both levels | 0.7 ns | 0.649 ns slow, 0.267 ns fast | tap report, orkney run 35 |
-| Partition hops, flat, both modes and corners | met | all 18 hops met | `scripts/flat_timing.tcl`, orkney run 35 |
-| Flat timing, whole design | met | setup +0.191 ns, hold +0.005 ns (fast), both modes | `scripts/flat_timing.tcl`, orkney run 35 |
-| Top setup and hold by the partition's views, both modes, all corners | 0 ns | setup +0.476 ns (func slow), hold +0.040 ns (fast) | orkney run 35, sign-off |
-| Top hold buffers | at most 10% of cell area | 9.55% | `scripts/hold_share.tcl`, orkney run 35 |
-| Top signal layers | at or below Metal5 | none above Metal5, none over a partition | `scripts/check_layers.tcl`, orkney run 35 |
-| Clock trunk on TopMetal1 and TopMetal2 | specification, floorplan | on Metal3 at twice the width and spacing, **miss** (TopMetal2 in trial run 34 only) | orkney runs 35 and 34 |
-| Top antennas | ratio 200 | clean | orkney run 35, sign-off |
-| Four-state reset simulation | no unknown control output | pass | `scripts/reset_xprop.sh`, orkney run 35 |
-| Scan shift simulation, top | every chain | pass, 20 chains | `scripts/scan_shift.sh`, orkney run 35 |
-| Top power, workload; static IR drop | 1.0% (top share) | 224.4 mW; 0.067%, ideal supplies at the TopMetal2 pins (a hand estimate of straps fed at their ends gives about 1.4%) | orkney run 35, sign-off |
-| Top DRC, LVS, equivalence, RTL match, gatesim, grid, crossings, levels | clean | all pass | orkney run 35, sign-off |
+| Mutants caught | 85% all, 70% control | 29 of 30 and 18 of 20 (march), 26 of 30 and 18 of 20 (top) | sign-off mutants, release run |
+| Partition setup, routed, both modes, all corners | 0 ns | +0.076 ns (func slow, an input port's budget path) | march run 15, sign-off |
+| Partition hold, routed, both modes, all corners | 0 ns | +0.042 ns (fast, SRAM data input) | march run 15, sign-off |
+| Partition slew, capacitance, fanout | 1 ns, Liberty, 8 | met | march run 15, sign-off |
+| Partition DRC, LVS, antennas, grid, equivalence, RTL match, crossings, gatesim | clean | all pass | march run 15, sign-off |
+| Partition static IR drop | 2.0% (its share of 3%) | 0.05%, ideal supplies at its TopMetal1 pins | march run 15, sign-off |
+| Partition power, workload | | 52.9 mW | march run 15, sign-off |
+| Partition hold buffers | at most 10% of cell area | 9.10% | `scripts/hold_share.tcl`, march run 15 |
+| Partition scan shift, 4 chains | every chain | pass | `scripts/scan_shift.sh march`, march run 15 |
+| Partition outline | 2,750,000 um2 at most | 2,733,613 um2 (1,734 x 1,576 um) | march run 15, sign-off goals |
+| Top outline | 5:1 strip, 14,150,000 um2 at most | 8,377 x 1,679 um (14.07 mm2), 4.99:1 | orkney run 44, sign-off goals |
+| Channels | at most 40 um | partitions 39.8 um, staging SRAMs 36.5 um | `scripts/check_utilization.tcl`, orkney run 44 |
+| Tap spread | 100 ps | 10 ps slow, 5 ps fast | tap report, orkney run 44 |
+| Clock insertion delay | 5.1 ns | 4.859 ns slow, 2.175 ns fast | tap report, orkney run 44 |
+| Clock skew, all flops of both levels | 0.7 ns | 0.589 ns slow, 0.262 ns fast | tap report, orkney run 44 |
+| Partition hops, flat, both modes and corners | met | all 18 hops met | `scripts/flat_timing.tcl`, orkney run 44 |
+| Flat timing, whole design | met | setup +0.191 ns, hold +0.003 ns (fast), both modes | `scripts/flat_timing.tcl`, orkney run 44 |
+| Top setup and hold by the partition's views, both modes, all corners | 0 ns | setup +0.152 ns (func slow), hold +0.081 ns (fast) | orkney run 44, sign-off |
+| Top hold buffers | at most 10% of cell area | 6.98% | `scripts/hold_share.tcl`, orkney run 44 |
+| Top signal layers | at or below Metal5 | none above Metal5, none over a partition | `scripts/check_layers.tcl`, orkney run 44 |
+| Clock trunk on TopMetal1 and TopMetal2 | specification, floorplan | 95.9% of the 8,167 um of its 18 nets on TopMetal1 or TopMetal2 | `scripts/check_layers.tcl`, orkney run 44 |
+| Top antennas | ratio 200 | clean | orkney run 44, sign-off |
+| Four-state reset simulation | no unknown control output | pass | `scripts/reset_xprop.sh`, orkney run 44 |
+| Scan shift simulation, top | every chain | pass, 20 chains | `scripts/scan_shift.sh`, orkney run 44 |
+| Top power, workload; static IR drop | 1.0% (top share) | 224.5 mW; 0.82% (VDD) and 0.79% (VSS), supply at both ends of every TopMetal2 strap | orkney run 44, sign-off |
+| Top DRC, LVS, equivalence, RTL match, gatesim, grid, crossings, levels | clean | all pass | orkney run 44, sign-off |
 
 The partition's ECO stage removes every rebuffer chain of three or more by
 name and repairs on extracted parasitics (runs/march_10_eco.rst). At the
 top the same stage trims the delay stages of the branches that routed late,
 which brought skew and insertion delay within the limits, and a registered
 carry closed the cycle counter's clock-gate enable (runs/orkney_33_eco.rst).
+The top's hold is repaired at the slow corner alone in the tree stage and
+after global routing, and a hold-only pass at the fast corner follows the
+ECO, so no stage repairs a hold miss that only a mixed-corner session
+shows (runs/orkney_41_hold_passes.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit e555555, built by
+Release 1.1 is commit a45b06e, built by
 
     make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release
 
-from an empty build folder in 4 h 1 min, followed by
-`make handoff NUM_CORES=6 HANDOFF_RUN_MARCH=march_11 HANDOFF_RUN_ORKNEY=orkney_35`,
-which wrote 27 views and a manifest. The verdicts:
+from an empty build folder in 4 h 34 min, followed by
+`make handoff NUM_CORES=6 HANDOFF_RUN_MARCH=march_15 HANDOFF_RUN_ORKNEY=orkney_44`. The verdicts:
 
     SIGNOFF PASS march: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS orkney: 31 passed; not applicable: frozen, rebuilt, faults
 
-The runs repeat march run 10 and orkney run 33 figure for figure, except
-the antenna repair that the release commit changed. Later commits change
-only run records, documents and the wording of the pending list. What the release leaves open is listed in
-runs/release_1_0.rst.
+The partition repeats march runs 11 to 13 figure for figure, and the top
+repeats trial run 42, whose figures runs/signoff.csv records. What the
+release leaves open is listed in runs/release_1_1.rst. Release 1.0
+(commit e555555, runs/release_1_0.rst) is the earlier release, with its
+trunk on Metal3.
 
 ## Using it
 
@@ -130,8 +121,8 @@ through global placement with the flow check (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies),
 `signoff run --early` on both levels, and the floorplan check of both placed
 levels. The bench's coverage and mutants at both levels run beside the
-flow. From a clean clone of commit 7879076 on 3 threads, beside other
-builds, it passed 8 of 8 parts in 18 minutes. Other targets: `make cases`, `make bench`, `make synth`,
+flow. From a clean clone of commit a45b06e on 3 threads, beside a release
+build, it passed 8 of 8 parts in 14 minutes. Other targets: `make cases`, `make bench`, `make synth`,
 `make place`, `make cts`, `make route`, `make finish`, `make early`,
 `make check-floorplan`, `make checks` (the project's own sign-off scripts:
 scan shift, four-state reset, tap report, flat timing, hold-buffer share,
