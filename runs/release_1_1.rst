@@ -13,7 +13,10 @@ commit with an empty build folder, from 02:02 to 06:37 UTC on 25 December
 levels from the RTL to GDS with their ECO stages, ran the partition's
 sign-off while the top was built, and then the top's sign-off beside the
 project's own checks. The partition's build is march run 15 and the top's
-is orkney run 44. A CI run of ``make ci`` on 3 threads ran beside the
+is orkney run 44. ``make handoff NUM_CORES=6 HANDOFF_RUN_MARCH=march_15
+HANDOFF_RUN_ORKNEY=orkney_44`` then wrote the hand-off views from the same
+build folder in 9 minutes (27 files and a manifest, commit a45b06e marked
+clean). A CI run of ``make ci`` on 3 threads ran beside the
 partition's build in its first 14 minutes.
 
 An earlier build of the same flow (march run 14 and orkney run 43, started

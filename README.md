@@ -92,7 +92,8 @@ Release 1.1 is commit a45b06e, built by
     make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release
 
 from an empty build folder in 4 h 34 min, followed by
-`make handoff NUM_CORES=6 HANDOFF_RUN_MARCH=march_15 HANDOFF_RUN_ORKNEY=orkney_44`. The verdicts:
+`make handoff NUM_CORES=6 HANDOFF_RUN_MARCH=march_15 HANDOFF_RUN_ORKNEY=orkney_44`,
+which wrote 27 views and a manifest in 9 minutes. The verdicts:
 
     SIGNOFF PASS march: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS orkney: 31 passed; not applicable: frozen, rebuilt, faults
@@ -128,7 +129,7 @@ build, it passed 8 of 8 parts in 14 minutes. Other targets: `make cases`, `make 
 scan shift, four-state reset, tap report, flat timing, hold-buffer share,
 utilization and channels, top layers), and `make signoff`, which builds
 both levels to GDS and runs the whole sign-off and the project's scripts
-(about 4 hours on 8 threads; `SIGNOFF_FLAGS=--release` applies the release
+(about 4.5 hours on 8 threads; `SIGNOFF_FLAGS=--release` applies the release
 bars).
 
 ## Repository
