@@ -68,7 +68,8 @@ $(BUILD)/%/flow.sdc: constraints/%/flow.sdc constraints/%/interface.sdc
 FLOW_COMMON    := flow/settings.mk flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl \
                   flow/place_repair.tcl flow/post_cts.tcl flow/synth.tcl flow/scan_swap.tcl \
                   flow/scan_stitch.tcl
-MARCH_SETTINGS := $(FLOW_COMMON) $(addprefix flow/march/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl balance_gates.tcl) \
+MARCH_SETTINGS := $(FLOW_COMMON) $(addprefix flow/march/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl balance_gates.tcl \
+                  antennas.tcl) \
                   $(BUILD)/march/flow.sdc
 
 synth-march: $(BUILD)/march/flow.sdc

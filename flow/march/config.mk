@@ -24,3 +24,4 @@ export MAX_ROUTING_LAYER   = Metal5
 # ------------------------------------------------------------ placement ----
 export PLACE_DENSITY       = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/march/antennas.tcl
