@@ -121,11 +121,13 @@ MARCH_VIEW_FILES  := $(addprefix $(call results,march)/,march.lef march_slow.lib
                        march_clock_slow.txt march_clock_typ.txt march_clock_fast.txt)
 
 views-march: $(MARCH_VIEWS_FROM)
-	$(STAGE) $(STAMPS)/march.views $(MARCH_VIEWS_STAMP) flow/march/abstract.tcl -- \
+	$(STAGE) $(STAMPS)/march.views $(MARCH_VIEWS_STAMP) flow/march/abstract.tcl flow/lef_antennas.py -- \
 	  bash -c 'for corner in slow typ fast; do \
 	             RESULTS=$(call results,march) CORNER=$$corner STAGE=$(MARCH_VIEWS_STAGE) \
 	             $(OPENROAD) flow/march/abstract.tcl -log $(BUILD)/march/views_$$corner.log || exit 1; \
-	           done'
+	           done && \
+	           openroad -python -no_init -exit flow/lef_antennas.py \
+	             $(call results,march)/$(MARCH_VIEWS_STAGE).odb $(call results,march)/march.lef'
 
 # ============================================================================
 #  orkney top

@@ -82,6 +82,8 @@ grep -q "stage 6_final" "$march_base/march_clock_slow.txt" ||
   fail "march views were not written from 6_final ($march_base/march_clock_slow.txt); run 'make layout'"
 [[ $march_base/march.lef -nt $march_base/6_final.odb ]] ||
   fail "march.lef is older than the finished partition; run 'make layout'"
+grep -q ANTENNAGATEAREA "$march_base/march.lef" ||
+  fail "march.lef has no antenna areas on its pins; run 'make layout'"
 
 rm -rf "$out"
 mkdir -p "$work"
@@ -113,6 +115,13 @@ cat "$work/gds.log"
 for level in $levels; do
   session "${level}_netlist" netlist "$level"
   need "$out/$level.v" "$out/${level}_power.v" "$out/$level.lef"
+
+  # The top's abstract gets the antenna areas of its pins, as the
+  # partition's did when its views were written
+  if [[ $level == orkney ]]; then
+    openroad -python -no_init -exit flow/lef_antennas.py "$(results orkney)/6_final.odb" "$out/orkney.lef" \
+      >"$work/orkney_lef_antennas.log" 2>&1 || fail "antenna areas of orkney.lef, see $work/orkney_lef_antennas.log"
+  fi
 
   # -------------------------------------------------------- parasitics ----
   for corner in "${corners[@]}"; do

@@ -2,22 +2,14 @@
 # antennas.tcl                Diodes at the partitions' signal pins
 # ============================================================================
 
-# The partition's abstract carries no antenna areas, so the router cannot
-# see a gate behind a partition input or a long wire into a top gate that a
-# partition output drives. A diode is placed beside each partition input
-# pin and beside each top cell input that a partition drives, before global
-# routing, so that the GDS meets the antenna rule whatever the wire length.
+# A partition protects its own inputs with a diode beside each cell that
+# they drive, and its abstract carries the gate, diffusion and wire areas
+# of its pins. A top wire from a partition output into a top cell has no
+# such diode, so one is placed beside each top cell input that a
+# partition drives, before global routing, whatever the wire's length.
 set block   [ord::get_db_block]
 set diode   [[ord::get_db] findMaster sg13g2_antennanp]
 set count   0
-set hops    0
-
-proc add_diode {block diode net x y name} {
-  set inst [odb::dbInst_create $block $diode $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-}
 
 foreach partition [$block getInsts] {
   if {[[$partition getMaster] getName] ne "march"} {
@@ -25,50 +17,23 @@ foreach partition [$block getInsts] {
   }
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} {
       continue
     }
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
-      continue
-    }
-
-    # A hop from one partition to the next crosses only its 40 um channel,
-    # too short to need a diode, and a diode at such a pin has no legal
-    # site nearer than the north margin or the south band, since the
-    # channels take no cell: in run 27 the router took those nets up the
-    # channel and along the margin to their diodes, and beyond Metal5.
-    set top_side 0
-    foreach other [$net getITerms] {
-      if {![[[$other getInst] getMaster] isBlock]} {
-        set top_side 1
-      }
-    }
-    if {!$top_side} {
-      incr hops
-      continue
-    }
-
-    # Partition input: diode at the pin
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      add_diode $block $diode $net [$box xMin] [$box yMin] \
-        "antenna_[$partition getName]_[incr count]"
-      continue
-    }
-
-    # Partition output: diode at every top cell input it drives
     foreach sink [$net getITerms] {
       set cell [$sink getInst]
-      if {$cell eq $partition || [[$cell getMaster] isBlock] || ![$sink isInputSignal]} {
+      if {[[$cell getMaster] isBlock] || ![$sink isInputSignal]} {
         continue
       }
       set location [$cell getLocation]
-      add_diode $block $diode $net [lindex $location 0] [lindex $location 1] \
-        "antenna_[$partition getName]_[incr count]"
+      set inst [odb::dbInst_create $block $diode "antenna_[$partition getName]_[incr count]"]
+      $inst setLocation [lindex $location 0] [lindex $location 1]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
     }
   }
 }
-puts "antennas: $count diodes at partition pins, none on $hops partition-to-partition hops"
+puts "antennas: $count diodes at top cells that the partitions drive"
 
 # Diodes join the supplies, then find legal sites beside their pins
 global_connect
