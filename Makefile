@@ -246,24 +246,29 @@ ci:
 # ============================================================================
 STA := sta -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: layout checks scan-shift reset-xprop clock-report
+.PHONY: layout checks scan-shift reset-xprop clock-report flat-timing hold-share utilization layers
 layout:
 	$(MAKE) --no-print-directory finish-march finish-orkney MARCH_VIEWS_STAGE=6_final
 
-checks: scan-shift reset-xprop clock-report
-	status=0; \
-	for mode in func shift; do for corner in slow fast; do \
-	  MODE=$$mode CORNER=$$corner $(STA) scripts/flat_timing.tcl || status=1; \
-	done; done; \
-	LEVEL=march  $(OPENROAD) scripts/hold_share.tcl || status=1; \
-	LEVEL=orkney $(OPENROAD) scripts/hold_share.tcl || status=1; \
-	$(OPENROAD) scripts/check_utilization.tcl || status=1; \
-	$(OPENROAD) scripts/check_layers.tcl || status=1; \
-	exit $$status
+# Every check runs and prints its verdict whatever the others give, and
+# the target fails if any of them fails. The checks read the finished
+# layout as it stands and have no prerequisite, so that a failing one
+# cannot stop the rest.
+CHECKS := scan-shift reset-xprop clock-report flat-timing hold-share utilization layers antenna-check
+
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; \
+	echo "PASS checks: $(CHECKS)"
 
 scan-shift:
-	STAGE=6_final NUM_CORES=$(NUM_CORES) scripts/scan_shift.sh march
-	STAGE=6_final NUM_CORES=$(NUM_CORES) scripts/scan_shift.sh orkney
+	status=0; \
+	STAGE=6_final NUM_CORES=$(NUM_CORES) scripts/scan_shift.sh march || status=1; \
+	STAGE=6_final NUM_CORES=$(NUM_CORES) scripts/scan_shift.sh orkney || status=1; \
+	exit $$status
 
 reset-xprop:
 	STAGE=6_final scripts/reset_xprop.sh
@@ -271,6 +276,25 @@ reset-xprop:
 clock-report:
 	TOP_RESULTS=$(call results,orkney) MARCH_RESULTS=$(call results,march) NUM_CORES=$(NUM_CORES) \
 	  $(OPENROAD) scripts/clock_report.tcl
+
+flat-timing:
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner $(STA) scripts/flat_timing.tcl || status=1; \
+	done; done; \
+	exit $$status
+
+hold-share:
+	status=0; \
+	LEVEL=march  $(OPENROAD) scripts/hold_share.tcl || status=1; \
+	LEVEL=orkney $(OPENROAD) scripts/hold_share.tcl || status=1; \
+	exit $$status
+
+utilization:
+	$(OPENROAD) scripts/check_utilization.tcl
+
+layers:
+	$(OPENROAD) scripts/check_layers.tcl
 
 # Every part runs, so that one miss does not hide the others. The
 # partition's sign-off runs while the top is built, and the top's after it,
@@ -289,11 +313,15 @@ signoff:
 	$(MAKE) --no-print-directory finish-orkney MARCH_VIEWS_STAGE=6_final || status=1; \
 	wait $$march || status=1; \
 	tail -n 3 $(SIGNOFF_LOGS)/march.log; \
-	$(MAKE) --no-print-directory -k checks >$(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
+	if [ ! -f $(BUILD)/signoff/march/report.json ]; then \
+	  echo "FAIL signoff: the top counts each partition with the partition's own sign-off run, and $(BUILD)/signoff/march/report.json is absent"; \
+	  status=1; \
+	fi; \
+	$(MAKE) --no-print-directory checks >$(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) run signoff/orkney.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/orkney.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	wait $$checks || status=1; \
-	grep -E 'PASS|FAIL|Error' $(SIGNOFF_LOGS)/checks.log | tail -n 40; \
+	grep -E 'PASS|FAIL|Error' $(SIGNOFF_LOGS)/checks.log | tail -n 60; \
 	exit $$status
 
 clean:
