@@ -149,16 +149,69 @@ set tree_built [expr {[string index $stage 0] >= 4 && [string index $march_stage
 if {$tree_built} {
   set ::clock_tree_built 1
 }
-foreach sdc [list constraints/orkney/$mode.sdc constraints/orkney/interface.sdc] {
-  if {[catch {read_sdc $sdc} message]} {
-    fatal "constraints $sdc not read: $message"
+
+# The port budgets count from the register nearest the mean arrival of
+# the top's own registers, as in the top's sign-off, its flow and the
+# hand-off constraints, which see each partition as a macro. Taken over
+# every register of both levels, the mean came 80 ps earlier at the fast
+# corner (1.855 against 1.935 ns in Release 1.1's layout), and the flat
+# check read the pose input's hold at +0.003 ns, below the top's own
+# sessions.
+proc top_mean_arrival {clock} {
+  if {!$::tree_built} {
+    return [list -clock $clock]
   }
+  set latencies [::clock_arrival::latencies]
+  if {![dict exists $latencies $clock]} {
+    return [list -clock $clock]
+  }
+  set top {}
+  set all {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    set time [lindex [dict values $corners] 0]
+    lappend all $time
+    if {![string match u_march* [sta::get_full_name $pin]]} {
+      dict set top $pin $time
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $top]] / [dict size $top]}]
+  set ranked {}
+  dict for {pin time} $top {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $rising $clock]} {
+      set off [expr {abs([lindex [dict values [dict get $rising $clock]] 0] - $mean)}]
+      lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin
+  set ::reference [format "%s, top mean %.3f ns over %d registers, mean of both levels %.3f ns over %d" \
+    $name [expr {$mean * 1e9}] [dict size $top] \
+    [expr {[tcl::mathop::+ {*}$all] / [llength $all] * 1e9}] [llength $all]]
+  return [list -clock $clock -reference_pin $pin]
+}
+
+set ::reference "clock edge, ideal clocks"
+if {[catch {read_sdc constraints/orkney/$mode.sdc} message]} {
+  fatal "constraints constraints/orkney/$mode.sdc not read: $message"
 }
 if {$tree_built} {
   set_propagated_clock [all_clocks]
   set clocks "propagated"
 } else {
   set clocks "ideal, no tree before 4_cts"
+}
+set source [open constraints/orkney/interface.sdc]
+set text [read $source]
+close $source
+set budgets $checks/flat_timing_interface_${mode}_$corner.sdc
+if {[regsub -all {\[at_mean_arrival clk\]} $text {[top_mean_arrival clk]} text] != 1} {
+  fatal "constraints/orkney/interface.sdc does not set its budgets with one at_mean_arrival clk"
+}
+set handle [open $budgets w]
+puts -nonewline $handle $text
+close $handle
+if {[catch {read_sdc $budgets} message]} {
+  fatal "constraints constraints/orkney/interface.sdc not read: $message"
 }
 
 # 5% OCV, early and late, whatever the constraints set
@@ -174,6 +227,7 @@ say "clocks      $clocks, 5% OCV"
 say "top         $top_netlist, $top_spef"
 say "partition   $march_netlist, $march_spef (read_spef -path for each instance)"
 say "constraints constraints/orkney/$mode.sdc, constraints/orkney/interface.sdc"
+say "reference   $::reference"
 say ""
 
 # ------------------------------------------------------------ annotation ----
