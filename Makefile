@@ -227,6 +227,16 @@ early-orkney: synth-orkney
 	$(SIGNOFF) run signoff/orkney.toml --early $(call results,orkney)/1_2_yosys.v \
 	  --out $(BUILD)/signoff_ci/orkney.early
 
+# README picture of the finished top: partitions, SRAMs, standard cells
+# and the clock wires, without the supply grid
+.PHONY: picture
+picture:
+	mkdir -p $(BUILD)/checks
+	openroad -python -no_init -exit scripts/clock_wires.py $(call results,orkney)/6_final.odb \
+	  $(BUILD)/checks/clock_wires.txt
+	klayout -zz -r scripts/picture.py -rd gds=$(call results,orkney)/6_final.gds \
+	  -rd clock=$(BUILD)/checks/clock_wires.txt -rd image=runs/orkney_routed.png -rd width=1200
+
 # Supply feed points of the top's IR check, from its finished layout
 power-sources:
 	$(OPENROAD) scripts/power_sources.tcl
