@@ -50,6 +50,17 @@ partition's own checks, and only the top's part of the clock path lies
 between the registers of two partitions. The AXI4-Lite port is the one
 exception. Its budget counts from the edge at the ``clk_lite_out`` pin.
 
+At the top, the registers are the top's own, because each partition is a
+macro there. The top's flow, its sign-off, the flat timing check and the
+hand-off constraints all use this reference. The hand-off SDC resolves it
+to the ``-reference_pin`` of the top register nearest that mean at every
+corner, which ``LEVEL_port_budgets.txt`` names with its clock arrival. The
+mean over every register of both levels lies earlier (1.855 against
+1.935 ns at the fast corner in Release 1.1), because the partitions'
+registers, five in six of the total, arrive earlier on average than the
+top's. A chip that took that mean would read the top's input hold about
+80 ps worse.
+
 2.2 Hold window of a hop
 ------------------------
 
@@ -265,7 +276,25 @@ to TopMetal1, so the top routes nothing over a partition but its TopMetal2
 grid. The block's own LEF is obstructed in the same way over the whole
 outline.
 
-3.5 Partition outline
+3.5 Antennas at the partition's edge
+------------------------------------
+
+A top wire that ends on a partition pin joins a gate or a driver inside
+the partition, which the top's router sees only through the partition's
+LEF. Every signal input of the partition therefore has an
+``sg13g2_antennanp`` diode beside each cell that it drives, placed by the
+partition's flow after setup repair at placement, and the top places one
+beside each of its own cells that a partition output drives. The LEF of
+each level carries, on every signal and clock pin, the gate area of the
+cell inputs on the pin's net (``ANTENNAGATEAREA``), the diffusion of its
+drivers and diodes (``ANTENNADIFFAREA``) and the level's own wire on each
+layer (``ANTENNAPARTIALMETALAREA``), taken from the routed database, so a
+router above either level can protect its nets by the kit's rules. The
+merged layout of the top is checked with a copy of the kit's antenna deck
+in which a diode counts on a layer only where that layer or a lower one
+joins it (section 8).
+
+3.6 Partition outline
 ---------------------
 
 The partition's outline is computed by the floorplan script from its
@@ -294,7 +323,7 @@ match (Orkney-SVR specification, section 12). The two north banks stand R0
 and the two south banks MX, each pair in the middle of its edge with a
 60 um gap, so that all pins face the band.
 
-3.6 Top outline
+3.7 Top outline
 ---------------
 
 The top holds, from west to east, a region of 850 um for its own logic and
