@@ -25,3 +25,6 @@ export MAX_ROUTING_LAYER   = Metal5
 export PLACE_DENSITY       = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/march/antennas.tcl
+
+# -------------------------------------------------------- global route ----
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/march/global_route.tcl
