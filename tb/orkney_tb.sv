@@ -957,6 +957,7 @@ module orkney_tb;
   // Resets alone and together, at their minimum lengths and in both phases
   task automatic test_resets();
     int delay;
+    int taken;
 
     watchdog_cycles = 500_000;
     u_lite.random_ready = 1'b1;
@@ -1055,9 +1056,26 @@ module orkney_tb;
       scan_data = 20'($urandom);
       wait_cycles(1);
     end
-    test_mode   = 1'b0;
+
+    // rst_n alone released with test_mode high. The core reset then follows
+    // the pin past its synchronizer, so pose_ready rises at the first clk
+    // edge and a pose offered at the release is taken at the second.
     scan_enable = 1'b0;
     scan_data   = '0;
+    wait_cycles(1);
+    taken = u_pose.accepted;
+    u_pose.send(case_pose[0]);
+    rst_n = 1'b1;
+    wait_cycles(1);
+    if (!pose_ready)
+      fail("pose_ready low after the first clk edge of a release with test_mode high");
+    wait_cycles(1);
+    if (u_pose.accepted != taken + 1)
+      fail("pose not taken at the second clk edge of a release with test_mode high");
+    rst_n = 1'b0;
+    u_pose.cancel();
+    wait_cycles(4);
+    test_mode = 1'b0;
     wait_cycles(8);
     rst_n      = 1'b1;
     lite_rst_n = 1'b1;
