@@ -25,10 +25,20 @@ results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 eco = bash -c 'rm -f $(call results,$(1))/5_4_eco.odb && $(call orfs,$(1),CORNERS="$(2)" $(3) RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run) && \
                cp $(call results,$(1))/5_4_eco.odb $(call results,$(1))/5_route.odb'
 
-# Hold-only ECO pass of one level on the first pass's result:
+# Slow-corner setup of one level's ECO database, in a session of that
+# corner alone: $(call eco_setup,LEVEL,DATABASE,STEP)
+eco_setup = $(call orfs,$(1),CORNERS=slow ECO_SETUP_INPUT=$(2) ECO_SETUP_STEP=$(3) \
+              ECO_SLOW_SETUP_MARGIN=$(ECO_SLOW_SETUP_MARGIN) RUN_SCRIPT=$(PROJECT)/flow/eco_setup.tcl \
+              RUN_LOG_NAME_STEM=5_5_eco_setup_$(3) run)
+
+# Hold-only ECO pass of one level on the first pass's result, with its
+# slow-corner setup read before and checked after:
 # $(call eco_hold,LEVEL,CORNERS[,VARIABLES])
-eco_hold = bash -c 'rm -f $(call results,$(1))/5_5_eco_hold.odb && $(call orfs,$(1),CORNERS="$(2)" $(3) ECO_HOLD_ONLY=1 \
+eco_hold = bash -c 'rm -f $(call results,$(1))/5_5_eco_hold.odb && \
+                    $(call eco_setup,$(1),5_4_eco.odb,before) && \
+                    $(call orfs,$(1),CORNERS="$(2)" $(3) ECO_HOLD_ONLY=1 \
                     ECO_INPUT=5_4_eco.odb ECO_NAME=5_5_eco_hold RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_hold run) && \
+                    $(call eco_setup,$(1),5_5_eco_hold.odb,after) && \
                     cp $(call results,$(1))/5_5_eco_hold.odb $(call results,$(1))/5_route.odb'
 
 .PHONY: all cases bench synth floorplan place cts route finish early check-floorplan ci signoff clean \
@@ -190,8 +200,18 @@ eco-orkney: route-orkney
 # run 41 its margin of 0.04 ns came out at -0.000 ns after the new route,
 # and flat timing read an input path 43 ps below the ECO's own session
 # (pose_data[50], -0.043 ns), so the pass repairs to 0.10 ns.
+#
+# The fast pass cannot see the slow corner, and in orkney run 44 its hold
+# buffers took the top's setup from +0.725 ns to +0.152 ns at sign-off. Its
+# result is therefore timed again at the slow corner alone, and the stage
+# fails when the worst slack there is under ECO_SLOW_SETUP_MARGIN. On run
+# 44's database that session read 0.128 ns where sign-off read +0.152 ns,
+# and flat timing has read 43 ps below the ECO's session (orkney run 41),
+# so 50 ps is kept for the difference between the two timers.
+ECO_SLOW_SETUP_MARGIN := 0.05
+
 eco-hold-orkney: eco-orkney
-	$(STAGE) $(STAMPS)/orkney.eco_hold $(STAMPS)/orkney.eco flow/eco.tcl \
+	$(STAGE) $(STAMPS)/orkney.eco_hold $(STAMPS)/orkney.eco flow/eco.tcl flow/eco_setup.tcl \
 	  flow/orkney/trunk_route.tcl flow/orkney/trunk_first.tcl flow/orkney/trunk_release.tcl flow/orkney/trunk_open.tcl \
 	  flow/orkney/tie_cells.tcl -- \
 	  $(call eco_hold,orkney,fast,$(ORKNEY_ECO_HOOKS) ECO_HOLD_MARGIN=0.10)
