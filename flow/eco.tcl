@@ -259,6 +259,7 @@ proc route {} {
 }
 route
 
+# ----------------------------------------------------------- antennas ----
 # Diodes go on every net within 10% of the ratio limit, because each
 # reroute after a repair moves wires on nets near the limit: without a
 # margin three rounds left u_view.product[9] at 205.7 against 200
@@ -266,11 +267,147 @@ route
 # five rounds left one at the top twice (92, 9, 2, 1, 2 and 1 nets in
 # orkney run 37), so up to ten rounds are run. A level that is clean
 # sooner stops sooner, as before.
-for {set round 1} {$round <= 10 && [check_antennas]} {incr round} {
-  repair_antennas -ratio_margin 10
+#
+# A diode counts on a layer only where the wires join it to the gate at
+# or below that layer. On net17673 of the top (orkney run 44) the check
+# gave the diodes credit from Metal3 up and none on Metal2, so the Metal2
+# ratio at the sg13g2_buf_1 that the net ends on stayed at 309.9 against
+# 200 through all ten rounds. A net that still breaks the rule after a
+# round therefore has the gate it ends on swapped for a larger cell of the
+# same family, whose input gate area brings the ratio 10% under the
+# limit, and is routed again.
+proc lef_gate_areas {lef} {
+  set areas [dict create]
+  set file [open $lef]
+  while {[gets $file line] >= 0} {
+    regexp {^MACRO\s+(\S+)} $line -> macro
+    regexp {^\s+PIN\s+(\S+)} $line -> pin
+    if {[regexp {ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+      set key $macro/$pin
+      if {![dict exists $areas $key] || [dict get $areas $key] < $area} {
+        dict set areas $key $area
+      }
+    }
+  }
+  close $file
+  return $areas
+}
+
+# Violating gate pins of a check_antennas report, each with its net and
+# the largest factor by which a ratio exceeds its limit
+proc antenna_pins {report} {
+  set pins [dict create]
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    regexp {^Net:\s+(\S+)} $line -> net
+    regexp {^\s+Pin:\s+(\S+)} $line -> pin
+    regexp {area ratio:\s+([0-9.]+)} $line -> ratio
+    if {[regexp {Required ratio:\s+([0-9.]+).*VIOLATED} $line -> limit]} {
+      set excess [expr {$ratio / $limit}]
+      if {![dict exists $pins $pin] || [lindex [dict get $pins $pin] 1] < $excess} {
+        dict set pins $pin [list $net $excess]
+      }
+    }
+  }
+  close $file
+  return $pins
+}
+
+# Returns 1 when the gate was swapped
+proc antenna_upsize {pin excess} {
+  if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name terminal]} {
+    return 0
+  }
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.+)_[0-9]+$} $master -> family] || ![dict exists $::gate_areas $master/$terminal]} {
+    return 0
+  }
+  set area   [dict get $::gate_areas $master/$terminal]
+  set needed [expr {$area * $excess * 1.1}]
+
+  set lib_cell [lindex [get_lib_cells */$master] 0]
+  sta::make_equiv_cells [get_property $lib_cell library]
+  set candidates {}
+  foreach cell [sta::find_equiv_cells $lib_cell] {
+    set name [get_name $cell]
+    if {![string match ${family}_* $name] || [get_property $cell dont_use]
+        || ![dict exists $::gate_areas $name/$terminal]} {
+      continue
+    }
+    set candidate [dict get $::gate_areas $name/$terminal]
+    if {$candidate > $area} {
+      lappend candidates [list $candidate $name]
+    }
+  }
+  if {![llength $candidates]} {
+    return 0
+  }
+  set candidates [lsort -real -index 0 $candidates]
+  set chosen [lindex $candidates end 1]
+  foreach entry $candidates {
+    if {[lindex $entry 0] >= $needed} {
+      set chosen [lindex $entry 1]
+      break
+    }
+  }
+  puts [format "eco antenna %s: %s to %s, ratio %.2f times the limit" $pin $master $chosen $excess]
+  $inst swapMaster [[ord::get_db] findMaster $chosen]
+
+  # The larger cell alone finds a legal site; its nets lose their wires
+  set kept {}
+  foreach other [$::block getInsts] {
+    if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+      $other setPlacementStatus LOCKED
+      lappend kept $other
+    }
+  }
+  detailed_placement
+  foreach other $kept {
+    $other setPlacementStatus PLACED
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return 1
+}
+
+set gate_areas     [lef_gate_areas $::env(SC_LEF)]
+set antenna_report $::env(REPORTS_DIR)/${::eco_name}_antennas.log
+set antenna_nets   {}
+for {set round 1} {$round <= 10} {incr round} {
+  if {![check_antennas -report_file $antenna_report]} {
+    break
+  }
+  set pins [antenna_pins $antenna_report]
+  set again [dict filter $pins script {pin entry} {expr {[lindex $entry 0] in $antenna_nets}}]
+  set antenna_nets [lsort -unique [lmap entry [dict values $pins] {lindex $entry 0}]]
+
+  set upsized 0
+  if {[dict size $again]} {
+    global_route -start_incremental
+    dict for {pin entry} $again {
+      incr upsized [antenna_upsize $pin [lindex $entry 1]]
+    }
+    global_route -end_incremental
+  }
+  if {!$upsized} {
+    repair_antennas -ratio_margin 10
+  }
   route
 }
-check_antennas -report_file $::env(REPORTS_DIR)/${::eco_name}_antennas.log
+set antenna_left [check_antennas -report_file $antenna_report]
+if {$antenna_left} {
+  set antenna_nets [lsort -unique [lmap entry [dict values [antenna_pins $antenna_report]] {lindex $entry 0}]]
+  error "eco: after ten rounds the antenna rule is still broken on [join $antenna_nets {, }]"
+}
+
 if {[env_var_exists_and_non_empty ECO_ROUTED_TCL]} {
   source $::env(ECO_ROUTED_TCL)
 }
