@@ -243,7 +243,7 @@ ci:
 # ============================================================================
 STA := sta -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: layout checks scan-shift reset-xprop clock-report
+.PHONY: layout checks scan-shift reset-xprop clock-report antenna-check
 layout:
 	$(MAKE) --no-print-directory finish-march finish-orkney MARCH_VIEWS_STAGE=6_final
 
@@ -268,6 +268,9 @@ reset-xprop:
 clock-report:
 	TOP_RESULTS=$(call results,orkney) MARCH_RESULTS=$(call results,march) NUM_CORES=$(NUM_CORES) \
 	  $(OPENROAD) scripts/clock_report.tcl
+
+antenna-check:
+	NUM_CORES=$(NUM_CORES) scripts/antenna_check.sh
 
 # Every part runs, so that one miss does not hide the others. The
 # partition's sign-off runs while the top is built, and the top's after it,

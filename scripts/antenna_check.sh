@@ -1,0 +1,105 @@
+#!/usr/bin/env bash
+# ============================================================================
+# antenna_check.sh            Strict antenna deck on the merged top GDS
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+# ============================================================================
+#  Inputs
+# ============================================================================
+results=build/orkney/results/ihp-sg13g2/orkney/base
+gds=${GDS:-$results/6_final.gds}
+top_db=${TOP_DB:-$results/6_final.odb}
+march_db=${MARCH_DB:-build/march/results/ihp-sg13g2/march/base/6_final.odb}
+work=${ANTENNA_WORK:-build/checks/antenna}
+threads=${NUM_CORES:-4}
+time_limit=${ANTENNA_TIME_LIMIT:-7200}
+ratio_limit=200
+python=${PYTHON_EXE:-python3}
+helper=scripts/antenna_markers.py
+kit_decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+kit_deck=$kit_decks/antenna.drc
+start=$SECONDS
+
+fail() {
+  echo "Run time: $((SECONDS - start)) s"
+  echo "FAIL antenna_check: $*"
+  exit 1
+}
+
+for tool in klayout openroad "$python" /usr/bin/time timeout; do
+  command -v "$tool" >/dev/null || fail "missing tool $tool"
+done
+for file in "$gds" "$top_db" "$march_db" "$kit_deck" "$helper"; do
+  [[ -f $file ]] || fail "missing input $file"
+done
+rm -rf "$work"
+mkdir -p "$work"
+echo "GDS:                $gds"
+echo "Top database:       $top_db"
+echo "Partition database: $march_db"
+
+# ============================================================================
+#  Strict deck
+# ============================================================================
+# The kit's deck clears every ratio of a net that has a diode anywhere on
+# it, even one that only a higher metal joins. The copy counts a diode at a
+# metal only where it is joined at or below that metal. Each edited line
+# must be found exactly once, so that a changed kit deck fails here instead
+# of quietly giving the plain deck.
+deck=$work/strict.drc
+for pattern in 'area(d) > 0.16 ? 1 : 0' '{ var =>' 'area(#{var})'; do
+  found=$(grep -cF "$pattern" "$kit_deck")
+  [[ $found == 1 ]] || fail "kit deck $kit_deck has '$pattern' $found times, expected once"
+done
+found=$(grep -c '^ *script_dir = ' "$kit_deck")
+[[ $found == 1 ]] || fail "kit deck $kit_deck has $found script_dir lines, expected one"
+
+sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+    -e "s|^ *script_dir = .*|script_dir = '$kit_decks'|" "$kit_deck" >"$deck"
+for pattern in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var}) / area'; do
+  grep -qF "$pattern" "$deck" || fail "strict deck lacks '$pattern'"
+done
+grep -qF 'area(d) > 0.16 ? 1 : 0' "$deck" && fail "strict deck still counts a diode anywhere on the net"
+
+# ============================================================================
+#  Merged layout
+# ============================================================================
+"$python" "$helper" gds "$gds" orkney || fail "GDS check did not finish"
+
+# ============================================================================
+#  Deck run
+# ============================================================================
+report=$work/antenna.lyrdb
+echo "Deck run on $threads threads, time limit $time_limit s"
+deck_start=$SECONDS
+/usr/bin/time -v -o "$work/time.log" timeout "$time_limit" \
+  klayout -b -r "$deck" -rd input="$gds" -rd topcell=orkney -rd report="$report" -rd threads="$threads" \
+  >"$work/klayout.log" 2>&1
+status=$?
+deck_time=$((SECONDS - deck_start))
+memory=$(awk -F': ' '/Maximum resident set size/ {printf "%.2f", $2 / 1048576}' "$work/time.log")
+echo "Deck run time: $deck_time s, peak memory ${memory:-unknown} GB"
+((status == 124)) && fail "deck stopped at the time limit of $time_limit s, see $work/klayout.log"
+((status == 0)) || fail "klayout exited with $status, see $work/klayout.log"
+[[ -s $report ]] || fail "klayout wrote no report $report"
+
+# ============================================================================
+#  Markers and nets
+# ============================================================================
+"$python" "$helper" locate "$report" "$gds" orkney "$work/markers.json" || fail "report not read"
+openroad -python -no_init -exit "$helper" nets "$work/markers.json" "$top_db" "$march_db" "$work/nets.json" \
+  >"$work/nets.log" 2>&1 || fail "markers not mapped to nets, see $work/nets.log"
+[[ -s $work/nets.json ]] || fail "no net map written, see $work/nets.log"
+"$python" "$helper" list "$work/nets.json" "$ratio_limit" | tee "$work/markers.txt"
+[[ ${PIPESTATUS[0]} == 0 ]] || fail "marker listing failed"
+
+# ============================================================================
+#  Verdict
+# ============================================================================
+markers=$("$python" -c 'import json, sys; print(len(json.load(open(sys.argv[1]))))' "$work/nets.json") ||
+  fail "net map $work/nets.json not read"
+((markers == 0)) || fail "$markers antenna markers on $gds"
+echo "Run time: $((SECONDS - start)) s"
+echo "PASS antenna_check: no antenna marker on $gds"
