@@ -8,11 +8,13 @@ cd "$(dirname "$0")/.."
 # ============================================================================
 #  Inputs
 # ============================================================================
+# klayout resolves a relative report path against the layout's folder, not
+# the working folder, so every path is made absolute.
 results=build/orkney/results/ihp-sg13g2/orkney/base
-gds=${GDS:-$results/6_final.gds}
-top_db=${TOP_DB:-$results/6_final.odb}
-march_db=${MARCH_DB:-build/march/results/ihp-sg13g2/march/base/6_final.odb}
-work=${ANTENNA_WORK:-build/checks/antenna}
+gds=$(realpath -m "${GDS:-$results/6_final.gds}")
+top_db=$(realpath -m "${TOP_DB:-$results/6_final.odb}")
+march_db=$(realpath -m "${MARCH_DB:-build/march/results/ihp-sg13g2/march/base/6_final.odb}")
+work=$(realpath -m "${ANTENNA_WORK:-build/checks/antenna}")
 threads=${NUM_CORES:-4}
 time_limit=${ANTENNA_TIME_LIMIT:-7200}
 ratio_limit=200
@@ -74,14 +76,14 @@ grep -qF 'area(d) > 0.16 ? 1 : 0' "$deck" && fail "strict deck still counts a di
 report=$work/antenna.lyrdb
 echo "Deck run on $threads threads, time limit $time_limit s"
 deck_start=$SECONDS
-/usr/bin/time -v -o "$work/time.log" timeout "$time_limit" \
+/usr/bin/time -v -o "$work/time.log" timeout --kill-after=60 "$time_limit" \
   klayout -b -r "$deck" -rd input="$gds" -rd topcell=orkney -rd report="$report" -rd threads="$threads" \
   >"$work/klayout.log" 2>&1
 status=$?
 deck_time=$((SECONDS - deck_start))
 memory=$(awk -F': ' '/Maximum resident set size/ {printf "%.2f", $2 / 1048576}' "$work/time.log")
 echo "Deck run time: $deck_time s, peak memory ${memory:-unknown} GB"
-((status == 124)) && fail "deck stopped at the time limit of $time_limit s, see $work/klayout.log"
+((deck_time >= time_limit)) && fail "deck stopped at the time limit of $time_limit s, see $work/klayout.log"
 ((status == 0)) || fail "klayout exited with $status, see $work/klayout.log"
 [[ -s $report ]] || fail "klayout wrote no report $report"
 

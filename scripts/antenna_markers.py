@@ -295,10 +295,11 @@ class Placement:
         return None
 
 
+# Bus pins are labelled A_DIN<4> in the SRAM's layout and A_DIN[4] in its LEF
 def pin_net(inst, pin):
     if inst is None or pin is None:
         return None, None
-    iterm = inst.findITerm(pin)
+    iterm = inst.findITerm(pin) or inst.findITerm(pin.replace("<", "[").replace(">", "]"))
     if iterm is None or iterm.getNet() is None:
         return None, None
     net = iterm.getNet()
