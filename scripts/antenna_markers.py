@@ -361,7 +361,9 @@ def nets(located_path, top_db, partition_db, output):
 def listing(rows_path, limit):
     rows = json.load(open(rows_path))
     print()
-    print(f"{'Rule':<16} {'Ratio':>10}  {'x um':>10} {'y um':>9}  {'Instance':<44} {'Pin':<8} Net")
+    print(f"Places are in um of the top, or of the partition for {PARTITION_ANY} "
+          "(a marker in every placement)")
+    print(f"{'Rule':<16} {'Ratio':>10}  {'x um':>10} {'y um':>9}  {'Instance':<44} {'Pin':<10} Net")
     for row in rows:
         ratio = "" if row["ratio"] is None else f"{row['ratio']:.1f}"
         if row["net"]:
@@ -374,7 +376,7 @@ def listing(rows_path, limit):
             net += f" (top net {row['top_net']})"
         where = row["instance"] or (row["master"] or row["frame"] or "unmapped")
         print(f"{row['category']:<16} {ratio:>10}  {row['x']:>10.2f} {row['y']:>9.2f}  "
-              f"{where:<44} {row['pin'] or '?':<8} {net}")
+              f"{where:<44} {row['pin'] or '?':<10} {net}")
 
     # Net summary
     by_net = defaultdict(lambda: {"rules": set(), "ratio": 0.0, "gates": set()})
