@@ -276,7 +276,8 @@ ci:
 # ============================================================================
 STA := sta -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: layout checks scan-shift reset-xprop clock-report flat-timing hold-share utilization layers
+.PHONY: layout checks scan-shift reset-xprop clock-report flat-timing hold-share utilization layers \
+        antenna-check
 layout:
 	$(MAKE) --no-print-directory finish-march finish-orkney MARCH_VIEWS_STAGE=6_final
 
@@ -325,6 +326,9 @@ utilization:
 
 layers:
 	$(OPENROAD) scripts/check_layers.tcl
+
+antenna-check:
+	NUM_CORES=$(NUM_CORES) scripts/antenna_check.sh
 
 # Every part runs, so that one miss does not hide the others. The
 # partition's sign-off runs while the top is built, and the top's after it,
