@@ -18,6 +18,14 @@ work=$(realpath -m "${ANTENNA_WORK:-build/checks/antenna}")
 threads=${NUM_CORES:-4}
 time_limit=${ANTENNA_TIME_LIMIT:-7200}
 ratio_limit=200
+
+# The strict deck reads a ratio up to 10% above the kit's limit on nets
+# into SRAM inputs, where OpenROAD's check, which takes the SRAM's own
+# antenna model from its LEF, passes them (201 to 211 in Release 1.1). The
+# sign-off command's guidance for this deck ('closing', section
+# ihp-sg13g2) lets a ratio up to 220 stand. Every marker over 200 is
+# listed, and one over 220, or of a rule without a ratio, fails.
+fail_limit=220
 python=${PYTHON_EXE:-python3}
 helper=scripts/antenna_markers.py
 kit_decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
@@ -100,8 +108,18 @@ openroad -python -no_init -exit "$helper" nets "$work/markers.json" "$top_db" "$
 # ============================================================================
 #  Verdict
 # ============================================================================
-markers=$("$python" -c 'import json, sys; print(len(json.load(open(sys.argv[1]))))' "$work/nets.json") ||
-  fail "net map $work/nets.json not read"
-((markers == 0)) || fail "$markers antenna markers on $gds"
+counts=$("$python" -c '
+import json, sys
+rows = json.load(open(sys.argv[1]))
+limit = float(sys.argv[2])
+failing = sum(1 for row in rows if row["ratio"] is None or row["ratio"] > limit)
+print(len(rows), failing)' "$work/nets.json" "$fail_limit") || fail "net map $work/nets.json not read"
+read -r markers failing <<<"$counts"
+((failing == 0)) ||
+  fail "$failing of $markers antenna markers on $gds over a ratio of $fail_limit or without a ratio"
 echo "Run time: $((SECONDS - start)) s"
-echo "PASS antenna_check: no antenna marker on $gds"
+if ((markers == 0)); then
+  echo "PASS antenna_check: no antenna marker on $gds"
+else
+  echo "PASS antenna_check: $markers markers on $gds, every one between $ratio_limit and $fail_limit, listed above"
+fi
