@@ -45,11 +45,11 @@ echo "Partition database: $march_db"
 # ============================================================================
 #  Strict deck
 # ============================================================================
-# The kit's deck clears every ratio of a net that has a diode anywhere on
-# it, even one that only a higher metal joins. The copy counts a diode at a
-# metal only where it is joined at or below that metal. Each edited line
-# must be found exactly once, so that a changed kit deck fails here instead
-# of quietly giving the plain deck.
+# The kit's deck judges a net by the with-diode limit when a diode lies
+# anywhere on it, even one that only a higher metal joins. The copy counts
+# a diode at a metal only where it is joined at or below that metal. Each
+# edited line must be found exactly once, so that a changed kit deck fails
+# here instead of quietly giving the plain deck.
 deck=$work/strict.drc
 for pattern in 'area(d) > 0.16 ? 1 : 0' '{ var =>' 'area(#{var})'; do
   found=$(grep -cF "$pattern" "$kit_deck")
@@ -82,7 +82,7 @@ deck_start=$SECONDS
 status=$?
 deck_time=$((SECONDS - deck_start))
 memory=$(awk -F': ' '/Maximum resident set size/ {printf "%.2f", $2 / 1048576}' "$work/time.log")
-echo "Deck run time: $deck_time s, peak memory ${memory:-unknown} GB"
+echo "Deck run time: $deck_time s, peak memory ${memory:-unknown} GiB"
 ((deck_time >= time_limit)) && fail "deck stopped at the time limit of $time_limit s, see $work/klayout.log"
 ((status == 0)) || fail "klayout exited with $status, see $work/klayout.log"
 [[ -s $report ]] || fail "klayout wrote no report $report"
