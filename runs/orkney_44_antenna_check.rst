@@ -1,15 +1,15 @@
 .. ============================================================================
-.. orkney_45_antenna_check.rst  orkney run 45, strict antenna deck on run 44
+.. orkney_44_antenna_check.rst  Strict antenna deck on orkney run 44
 .. ============================================================================
 
 =================================================================
-orkney run 45: strict antenna deck on the Release 1.1 layout
+Strict antenna deck on the Release 1.1 layout (orkney run 44)
 =================================================================
 
-Run 45 is the first run of the project's antenna check
+The first complete run of the project's antenna check
 (``scripts/antenna_check.sh``, ``make antenna-check``) at commit 851ad61,
-from 12:05 to 12:44 UTC on 25 December. It ran on the finished top layout of orkney run 44 (6_final.gds, whose
-partition cells hold the GDS of march run 15), in the build folder of
+ran from 12:05 to 12:44 UTC on 25 December, on the finished top layout
+of orkney run 44 (6_final.gds, whose partition cells hold the GDS of march run 15), in the build folder of
 Release 1.1's ``make signoff`` at commit a45b06e. ``GDS``, ``TOP_DB`` and
 ``MARCH_DB`` pointed the script at that build's 6_final.gds and the two
 levels' 6_final.odb, on 4 threads. The check failed, as it should on this
@@ -137,7 +137,7 @@ script was finished. Its deck is the same file, and its report lists the
 same 376 markers on the same 38 nets.
 
 =========================  ===============  ===============
-Figure                     By hand          Script, run 45
+Figure                     By hand          Script        
 =========================  ===============  ===============
 Threads                    4                4
 Deck wall time             43 min 46 s      38 min 22 s
@@ -152,9 +152,13 @@ machine between 7 and 15 during both.
 4. Open and not run
 ===================
 
-- No fix is part of this run. The hop nets need a diode at each partition
-  input inside the partition, or antenna gate areas in the partition's
-  abstract so that the top's flow can repair them.
+- No fix is part of this run. The partition's flow has since placed a
+  diode beside each cell that a partition input drives, and both levels'
+  LEFs carry antenna areas on their pins (Release 1.2).
+- The check has since failed only on a ratio over 220 or a marker without
+  a ratio, and lists every ratio over 200. Read so, this layout fails on
+  240 of its 376 markers, from the hop nets, and the 136 markers of the
+  five nets into SRAM inputs (201.1 to 211.2) are listed only.
 - The kit's plain deck was not run on this layout, so how many of these
   nets it passes was not measured.
 - The partition's GDS was not checked alone.
