@@ -52,6 +52,12 @@ bench:
 	$(SIGNOFF) run signoff/march.toml  --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/march
 	$(SIGNOFF) run signoff/orkney.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/orkney
 
+# Proofs that the surviving mutants change no port, each beside a variant
+# that must fail
+.PHONY: mutant-proofs
+mutant-proofs:
+	scripts/mutant_proofs.sh
+
 # ============================================================================
 #  Flow constraints
 # ============================================================================
