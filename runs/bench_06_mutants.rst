@@ -140,9 +140,10 @@ item can be launched in either window.
 3.1 Proofs
 ----------
 
-Four of the arguments were proved with SymbiYosys (``abc pdr``) on a small
-harness around the unmutated RTL files, kept outside the repository. Each
-proof was also run once on a variant that must fail, to show that it can.
+Four of the arguments are proved with SymbiYosys (``abc pdr``) on small
+harnesses that read the project's own RTL from ``rtl/``. Each proof has a
+variant that must fail, to show that it can. The variants run as bounded
+checks (``abc bmc3``, depth 60), which give the shortest counterexample.
 The proofs are listed in the next table.
 
 =======  =====================================================================  ======  ===================================
@@ -158,7 +159,7 @@ Mutant   Property, on every reachable state                                     
          in ``march_core``, every write-back carries the slot, parity and               after E0, FAIL at step 15
          first flag of the step that left E0 13 non-stalled cycles before
 29       in the same harness, a step of slot 4 that is not its ray's first      PASS    the same for slot 7, FAIL at
-         stands at E0 within 13 non-stalled cycles of the slot's previous               step 45
+         stands at E0 within 13 non-stalled cycles of the slot's previous               step 26
          step
 98       in the same harness, no slot has a launch write and an update write    PASS    launch write with a valid step of
          in one cycle                                                                   the slot at E5, FAIL at step 8
@@ -170,8 +171,63 @@ the ray's end (``e5_end`` and the footprint's window test) so that a ray may
 end at any step. The proof of mutant 12 leaves the sequencer's phase free
 except that it is idle during a core reset, and cuts the receiver to three
 bits (two ones and a zero), since every bit of an entry is handled alike.
-The proof of mutant 23 keeps the full 86 bits. Each proof took at most
-22 s.
+The proof of mutant 23 keeps the full 86 bits.
+
+The files are listed in the next table. Each ``.sby`` file holds a
+``proof`` task and a ``fail`` task, and each assertion is named after the
+property that it checks.
+
+============================  ========================  =====================================================
+Proof in ``tests/formal/``    Harness                   Assertions
+============================  ========================  =====================================================
+``mutant12.sby``              ``token_reset.sv``        ``same_seen``, ``same_ready``, ``same_valid``,
+                                                        ``same_data``
+``mutant23.sby``              ``pixel_receiver.sv``     ``same_ready``, ``same_valid``, ``same_data``
+``mutant29_latency.sby``      ``loop_harness.sv``       ``writeback_on_time``, ``writeback_slot_kept``,
+                                                        ``writeback_parity_kept``, ``writeback_first_kept``
+``mutant29_gap.sby``          ``loop_harness.sv``       ``slot_gap_within_13``
+``mutant98.sby``              ``loop_harness.sv``       ``launch_apart_from_update`` (``launch_apart_from_e5``
+                                                        in the failing variant)
+============================  ========================  =====================================================
+
+The mutated receiver of mutant 23 is written at run time into
+``build/formal/mutants/`` by ``scripts/mutant_proofs.sh``. The script
+changes the line of the read-pointer increment in a copy of
+``rtl/common/chain_rx.sv`` and stops if that line is not found exactly
+once, so no mutated RTL is committed.
+
+``make mutant-proofs`` runs that script. It runs both tasks of every file
+with sby into ``build/formal/``, one after the other on one thread, and
+prints one line for each. It passes only if every proof gives PASS and
+every failing variant gives FAIL. A time-out (300 s for each task), an
+error or an unknown result fails it. On commit 1028738, with a load of
+about 7 on the machine's 15 cores, it took 49 s and printed these lines:
+
+.. code-block:: text
+
+   PASS  mutant12           proof  PASS    expected PASS     1 s
+   PASS  mutant12           fail   FAIL    expected FAIL     0 s  same_valid at step 5
+   PASS  mutant23           proof  PASS    expected PASS    28 s
+   PASS  mutant23           fail   FAIL    expected FAIL     2 s  same_data at step 4
+   PASS  mutant29_gap       proof  PASS    expected PASS     7 s
+   PASS  mutant29_gap       fail   FAIL    expected FAIL     2 s  slot_gap_within_13 at step 26
+   PASS  mutant29_latency   proof  PASS    expected PASS     1 s
+   PASS  mutant29_latency   fail   FAIL    expected FAIL     1 s  writeback_on_time at step 15
+   PASS  mutant98           proof  PASS    expected PASS     5 s
+   PASS  mutant98           fail   FAIL    expected FAIL     2 s  launch_apart_from_e5 at step 8
+   PASS mutant-proofs: 10 of 10 results as expected
+
+The slot 7 variant of the gap proof first failed at step 45 under
+``abc pdr``. Run again under ``abc pdr``, it gave no result within 300 s,
+which is why every failing variant now runs as a bounded check. The other
+failing variants fail at the same steps as before. To see the target fail,
+the proof task of ``mutant98.sby`` was pointed once at the failing
+variant's condition (``-DLAUNCH_AT_E5``). The target then printed the line
+below and failed, and the file was restored.
+
+.. code-block:: text
+
+   FAIL  mutant98           proof  FAIL    expected PASS     2 s  launch_apart_from_e5 at step 9
 
 3.2 Probe simulations
 ---------------------
@@ -276,5 +332,11 @@ Gate-level simulation was not run with the changed bench, and neither was
 the project's scan shift simulation. Mutants 15, 26, 92 and 104 rest on
 the arguments above and on the probe simulations, which cover the bench's
 own runs alone. No proof was attempted for them, because each needs whole
-partitions on both sides of a boundary. The probe and proof files were not
-kept.
+partitions on both sides of a boundary.
+
+The proofs of section 3.1 are committed, and ``make mutant-proofs`` repeats
+them. The probe copies of the bench are not committed. Their second top is
+the mutated netlist that the sign-off's mutants check writes to
+``mutants/mutated.v`` in its output folder, which is a build output, and
+the two commands of section 4 regenerate it. The probe simulations of
+section 3.2 therefore cannot be repeated from the checkout.
