@@ -50,3 +50,7 @@ orkney_40,orkney,6_final,0.311,0.000,0.025,0,0,,orkney_40_signed_off.rst
 orkney_42,orkney,6_final trial,0.152,0.000,0.081,0,0,,orkney_41_hold_passes.rst
 march_15,march,6_final,0.076,0.000,0.042,0,0,,release_1_1.rst
 orkney_44,orkney,6_final,0.152,0.000,0.081,0,0,,release_1_1.rst
+march_16,march,5_1_grt failed,,,,,,,march_16_input_diodes.rst
+march_17,march,5_1_grt failed,,,,,,,march_16_input_diodes.rst
+march_18,march,5_route trial,-0.543,,,,0,,march_16_input_diodes.rst
+orkney_45,orkney,5_1_grt trial,,,,,,,march_16_input_diodes.rst
