@@ -42,6 +42,13 @@ project's checks. March run 15 and orkney run 44 are the build of Release
 earlier build of the same flow, stopped in the top's sign-off when its
 machine was shut down; its folder was lost, and it has no row.
 
+March runs 16 to 18 and orkney run 45 tried the partition's input diodes
+and the antenna areas on the LEFs at routing (march_16_input_diodes.rst),
+after the project's strict antenna check had failed on Release 1.1's
+layout (orkney_44_antenna_check.rst). Bench run 6 (bench_06_mutants.rst)
+answers the mutants that survived Release 1.1, with the proofs that
+``make mutant-proofs`` runs.
+
 The worst sign-off paths of each mode and corner in the Release 1.1 runs
 (worst_paths_march.txt, worst_paths_orkney.txt), the pictures of the
 placed levels (march.png, orkney.png) and of the routed top

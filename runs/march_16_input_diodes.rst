@@ -49,8 +49,9 @@ congestion (flow/march/global_route.tcl), and the first route must still
 be clean. Run 18 repeated the stage at 8 threads from run 17's tree: the
 global route finished, the detailed router started from 12,955
 violations and ended with none, and the stage's antenna repair found 3
-nets and placed 4 diodes, against 2,663 mm of wire in Release 1.1's
-partition and 2,673 mm here.
+nets and placed 4 diodes. The route after that repair ended with no
+violation and no antenna net. The partition has 2,673 mm of wire against
+2,663 mm in Release 1.1.
 
 ========================================  =============  ===========  ============
 Figure                                    march run 15   run 16, 17   run 18
