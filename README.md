@@ -127,7 +127,11 @@ build, it passed 8 of 8 parts in 14 minutes. Other targets: `make cases`, `make 
 `make place`, `make cts`, `make route`, `make finish`, `make early`,
 `make check-floorplan`, `make checks` (the project's own sign-off scripts:
 scan shift, four-state reset, tap report, flat timing, hold-buffer share,
-utilization and channels, top layers), and `make signoff`, which builds
+utilization and channels, top layers and the strict antenna check of the
+merged top GDS, each run and reported whatever another gives),
+`make mutant-proofs` (the SymbiYosys proofs that the mutants the bench
+cannot reach change no port, with a failing variant of each),
+`make picture` (the layout picture above), and `make signoff`, which builds
 both levels to GDS and runs the whole sign-off and the project's scripts
 (about 4.5 hours on 8 threads; `SIGNOFF_FLAGS=--release` applies the release
 bars).
@@ -142,6 +146,7 @@ bars).
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | generated bench cases (from `model/generate_cases.py`) |
 | `tests/unit/` | unit benches of the RTL blocks |
+| `tests/formal/` | proofs that the surviving mutants change no port |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configuration and the floorplan, pin, grid and placement scripts |
 | `scripts/` | own checks and flow helpers |
@@ -165,7 +170,7 @@ CORNER is `slow`, `typ` or `fast` and MODE is `func` or `shift`.
 |---|---|
 | `orkney.gds` | Layout of the top with the routed partition in its four `march` placements, checked against `march.gds` layer by layer. |
 | `march.gds` | Layout of the routed partition alone. |
-| `LEVEL.lef` | Abstract with pins and with every occupied layer obstructed across the outline, the partition's being the one that the top was built with. |
+| `LEVEL.lef` | Abstract with pins and with every occupied layer obstructed across the outline, the partition's being the one that the top was built with. Every signal and clock pin carries the gate area, diffusion area and the level's own wire area on each layer of its net (`ANTENNAGATEAREA`, `ANTENNADIFFAREA`, `ANTENNAPARTIALMETALAREA`), taken from the routed database. |
 | `LEVEL_CORNER.lib` | Timing view, written in a session with that corner alone, with no driving cell on `clk` and no generated clock, so that the AXI4-Lite ports take their arcs from `clk`. |
 | `LEVEL.v`, `LEVEL_power.v` | Netlist without and with supply pins, in which fill, decap and tap cells are left out. |
 | `LEVEL_CORNER.spef` | Parasitics extracted from the routed database by the flow's rules, which the kit gives at nominal only, with capacitance scaled by 1.12 at slow and 0.88 at fast, as in the sign-off's RC corners. |
