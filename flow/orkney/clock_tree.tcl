@@ -968,6 +968,12 @@ foreach inst [$block getInsts] {
     dict lappend early [[$clock_pin getNet] getName] $clock_pin
   }
 }
+# The split stage drives the early registers itself, spread over a few
+# hundred um. As a sg13g2_buf_2 it gave 7 registers of u_registers and
+# u_clocks a clock slew of 150.8 ps at the typical corner, over sign-off's
+# 150 ps (orkney run 46), so it is a sg13g2_buf_4. The stages ahead of it
+# drive one pin each and stay sg13g2_buf_2.
+set leaf_driver [[ord::get_db] findMaster sg13g2_buf_4]
 set leaf_index  0
 set leaf_stages 0
 set entries     {}
@@ -991,7 +997,7 @@ dict for {name pins} $early {
     incr sum_x $x
     incr sum_y $y
   }
-  set stage [place_buffer $block $delay_buffer clock_leaf_${leaf_index}_delay_1 \
+  set stage [place_buffer $block $leaf_driver clock_leaf_${leaf_index}_delay_1 \
                [microns [expr {$sum_x / [llength $pins]}]] [microns [expr {$sum_y / [llength $pins]}]] 1]
   set out [new_net $block clock_leaf_${leaf_index}_delay_1]
   receive $stage $net
