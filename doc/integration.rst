@@ -292,7 +292,11 @@ layer (``ANTENNAPARTIALMETALAREA``), taken from the routed database, so a
 router above either level can protect its nets by the kit's rules. The
 merged layout of the top is checked with a copy of the kit's antenna deck
 in which a diode counts on a layer only where that layer or a lower one
-joins it (section 8).
+joins it. On the last build (orkney run 46) that check still found 21
+partition-to-partition nets over the kit's ratio, up to 294.3, where
+hold repair put a buffer on the partition's input net ahead of the cell
+beside which the diode stands, so a chip that merges this block must not
+take these nets as protected yet.
 
 3.6 Partition outline
 ---------------------

@@ -54,3 +54,6 @@ march_16,march,5_1_grt failed,,,,,,,march_16_input_diodes.rst
 march_17,march,5_1_grt failed,,,,,,,march_16_input_diodes.rst
 march_18,march,5_route trial,-0.543,,,,0,,march_16_input_diodes.rst
 orkney_45,orkney,5_1_grt trial,,,,,,,march_16_input_diodes.rst
+march_19,march,6_final,0.133,0.000,0.058,0,0,,orkney_46_release_build.rst
+orkney_46,orkney,6_final,0.806,0.000,0.075,0,0,,orkney_46_release_build.rst
+orkney_47,orkney,4_cts trial,,,,,,,orkney_46_release_build.rst

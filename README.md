@@ -8,9 +8,21 @@ the shaded terrain layer to the display compositor, eight pixels per beat.
 The design has one top level (`orkney`), four placements of the hardened
 `march` partition and 18 two-port 512 x 32 SRAMs.
 
-![Routed top with its four partitions and 18 SRAMs, orkney run 44](runs/orkney_routed.png)
+![Routed top of orkney run 46: the four partitions (black outlines) with their 16 SRAMs and the two staging SRAMs (blue), standard cells (grey), the clock trunk (red) and the top's clock branches (orange), without the supply grid](runs/orkney_routed.png)
 
-**Status: Release 1.1 is signed off.**
+**Status: Release 1.1 is signed off; the Release 1.2 build is not.**
+The Release 1.2 build of commit 97f422a (march run 19 and orkney run 46,
+runs/orkney_46_release_build.rst) gave SIGNOFF PASS at `march` and SIGNOFF
+FAIL at `orkney`: the clock-pin slew at the typical corner is 150.77 ps
+against 150 ps on 7 registers behind one delay stage, and its record moved
+with the flow. Every own check passed but the new strict antenna check of
+the merged GDS, which still finds 21 partition-to-partition nets over the
+ratio at the hold buffer behind a partition input (worst 294.3). Both
+misses stand in signoff/pending. The clock stage is fixed in the flow
+(orkney run 47, not yet routed); the antenna cure is not yet made. The
+rest of this section and the table below describe Release 1.1.
+
+
 Release 1.1 is commit a45b06e. One `make signoff` with the release bars,
 from an empty build folder in a fresh clone of that commit, rebuilt both
 levels to GDS and gave SIGNOFF PASS at `march` (march run 15) and at
@@ -69,7 +81,7 @@ drop) are estimates.
 | Top hold buffers | at most 10% of cell area | 6.98% | `scripts/hold_share.tcl`, orkney run 44 |
 | Top signal layers | at or below Metal5 | none above Metal5, none over a partition | `scripts/check_layers.tcl`, orkney run 44 |
 | Clock trunk on TopMetal1 and TopMetal2 | specification, floorplan | 95.9% of the 8,167 um of its 18 nets on TopMetal1 or TopMetal2 | `scripts/check_layers.tcl`, orkney run 44 |
-| Top antennas | ratio 200 | clean | orkney run 44, sign-off |
+| Top antennas | ratio 200 | clean by the kit's deck; the strict deck (`make antenna-check`, added after Release 1.1) finds 38 nets over 200, up to 295.3, on partition-to-partition hops and SRAM inputs | orkney run 44, sign-off; runs/orkney_44_antenna_check.rst |
 | Four-state reset simulation | no unknown control output | pass | `scripts/reset_xprop.sh`, orkney run 44 |
 | Scan shift simulation, top | every chain | pass, 20 chains | `scripts/scan_shift.sh`, orkney run 44 |
 | Top power, workload; static IR drop | 1.0% (top share) | 224.5 mW; 0.82% (VDD) and 0.79% (VSS), supply at both ends of every TopMetal2 strap | orkney run 44, sign-off |
