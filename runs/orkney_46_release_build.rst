@@ -168,6 +168,11 @@ Open and not run
 - The top is not signed off (clock slew and record); the clock stage's
   fix and the antenna cure are not yet built. Both stand in
   signoff/pending.
-- ``make handoff`` was not run on this build.
+- ``make handoff NUM_CORES=6 HANDOFF_RUN_MARCH=march_19
+  HANDOFF_RUN_ORKNEY=orkney_46`` wrote the 27 views and the manifest from
+  this build in 576 s (commit 97f422a marked clean). Both LEFs carry the
+  antenna areas: 165 pins of ``march.lef`` with a gate area and 324 with a
+  diffusion area, and 313 and 191 of ``orkney.lef``. The views are of a
+  top that is not signed off.
 - The top's IR and power rest on the partition's abstract and are
   estimates, as in Release 1.1.
