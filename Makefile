@@ -85,7 +85,7 @@ FLOW_COMMON    := flow/settings.mk flow/tracks.tcl flow/fastroute.tcl flow/tapce
                   flow/place_repair.tcl flow/post_cts.tcl flow/synth.tcl flow/scan_swap.tcl \
                   flow/scan_stitch.tcl
 MARCH_SETTINGS := $(FLOW_COMMON) $(addprefix flow/march/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl balance_gates.tcl \
-                  antennas.tcl global_route.tcl) \
+                  antennas.tcl input_diodes.tcl global_route.tcl) \
                   $(BUILD)/march/flow.sdc
 
 synth-march: $(BUILD)/march/flow.sdc

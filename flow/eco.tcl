@@ -16,6 +16,14 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
+# A level with fixed input diodes legalises around them and checks each
+# still stands beside its cell (flow/march/input_diodes.tcl).
+set diodes $::env(FLOW_DIR)/$::env(DESIGN_NAME)/input_diodes.tcl
+if {[file exists $diodes]} {
+  source $diodes
+  input_diode_wrap $eco_name
+}
+
 # ------------------------------------------------------------ procs ----
 proc extract {} {
   if {![info exists ::rcx_defined]} {

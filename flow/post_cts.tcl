@@ -16,5 +16,13 @@ read_sdc $::env(ORKNEY_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A level with fixed input diodes legalises around them and checks each
+# still stands beside its cell (flow/march/input_diodes.tcl).
+set diodes $::env(FLOW_DIR)/$::env(DESIGN_NAME)/input_diodes.tcl
+if {[file exists $diodes]} {
+  source $diodes
+  input_diode_wrap 4_cts
+}
+
 repair_timing_helper
 detailed_placement

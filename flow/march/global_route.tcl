@@ -17,3 +17,8 @@ if {[info commands ::global_route_strict] eq ""} {
     return [::global_route_strict {*}$args]
   }
 }
+
+# The fixed input diodes and their cells are legalised around repair, as
+# at the tree stage (input_diodes.tcl).
+source $::env(FLOW_DIR)/march/input_diodes.tcl
+input_diode_wrap 5_1_grt
