@@ -283,7 +283,11 @@ A top wire that ends on a partition pin joins a gate or a driver inside
 the partition, which the top's router sees only through the partition's
 LEF. Every signal input of the partition therefore has an
 ``sg13g2_antennanp`` diode beside each cell that it drives, placed by the
-partition's flow after setup repair at placement, and the top places one
+partition's flow after setup repair at placement. Each such diode and its
+cell are fixed there, and the input's net is marked dont_touch, so that no
+later repair puts another gate on it; a stage that resizes one of those
+cells legalises the pair again and fails if a diode ends more than 15 um
+from its cell (flow/march/input_diodes.tcl). The top places a diode
 beside each of its own cells that a partition output drives. The LEF of
 each level carries, on every signal and clock pin, the gate area of the
 cell inputs on the pin's net (``ANTENNAGATEAREA``), the diffusion of its
@@ -292,11 +296,8 @@ layer (``ANTENNAPARTIALMETALAREA``), taken from the routed database, so a
 router above either level can protect its nets by the kit's rules. The
 merged layout of the top is checked with a copy of the kit's antenna deck
 in which a diode counts on a layer only where that layer or a lower one
-joins it. On the last build (orkney run 46) that check still found 21
-partition-to-partition nets over the kit's ratio, up to 294.3, where
-hold repair put a buffer on the partition's input net ahead of the cell
-beside which the diode stands, so a chip that merges this block must not
-take these nets as protected yet.
+joins it (``make antenna-check``; its result for the release build is in
+the release record).
 
 3.6 Partition outline
 ---------------------

@@ -85,8 +85,8 @@ proc input_diode_place {} {
     foreach sink [$net getITerms] {
       [$sink getInst] setPlacementStatus FIRM
     }
-    $net setDoNotTouch 1
   }
+  input_diode_guard 1
   puts "input diodes: $count diodes and their cells fixed, [llength $nets] input port nets kept from repair"
 }
 
@@ -137,6 +137,15 @@ proc input_diode_fix {stage} {
   }
 }
 
+# Antenna repair may add a diode to a port net, which the dont_touch mark
+# forbids (ODB-0373 on scan_in[3] in the partition's ECO of the first
+# build with fixed diodes): the mark is lifted around it.
+proc input_diode_guard {on} {
+  foreach net [input_diode_nets] {
+    $net setDoNotTouch $on
+  }
+}
+
 proc input_diode_wrap {stage} {
   set ::input_diode_stage $stage
   if {[info commands ::input_diode_legalise] ne ""} {
@@ -149,11 +158,18 @@ proc input_diode_wrap {stage} {
     input_diode_fix $::input_diode_stage
     return $result
   }
+  rename ::repair_antennas ::input_diode_repair_antennas
+  proc ::repair_antennas {args} {
+    input_diode_guard 0
+    set result [uplevel 1 [list ::input_diode_repair_antennas {*}$args]]
+    input_diode_guard 1
+    return $result
+  }
 }
 
 # ---------------------------------------------------------------- check ----
 # Fails unless every cell that a port net drives has a diode of that net
-# within the limit, and the net's diodes are no more than its cells.
+# within the limit. Antenna repair may add more diodes to a port net.
 proc input_diode_check {stage} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set nets [input_diode_nets]
@@ -173,8 +189,8 @@ proc input_diode_check {stage} {
       }
     }
     set name [$net getName]
-    if {![llength $diodes] || [llength $diodes] > [llength $gates]} {
-      lappend faults "$name ([llength $gates] cells, [llength $diodes] diodes)"
+    if {![llength $diodes]} {
+      lappend faults "$name (no diode)"
       continue
     }
     foreach gate $gates {
