@@ -337,16 +337,21 @@ proc antenna_upsize {pin excess} {
   set area   [dict get $::gate_areas $master/$terminal]
   set needed [expr {$area * $excess * 1.1}]
 
-  set lib_cell [lindex [get_lib_cells */$master] 0]
-  sta::make_equiv_cells [get_property $lib_cell library]
+  # The family's sizes by name. sta::find_equiv_cells is not used: on a
+  # cell that has no other size (sg13g2_a221oi_1) it crashes the session
+  # (signal 11 in orkney's ECO of the build of commit 336a3ba, reproduced
+  # in a session of its own).
   set candidates {}
-  foreach cell [sta::find_equiv_cells $lib_cell] {
-    set name [get_name $cell]
-    if {![string match ${family}_* $name] || [get_property $cell dont_use]
-        || ![dict exists $::gate_areas $name/$terminal]} {
+  foreach key [dict keys $::gate_areas ${family}_*/$terminal] {
+    set name [lindex [split $key /] 0]
+    if {![regexp "^${family}_\[0-9\]+\$" $name]} {
       continue
     }
-    set candidate [dict get $::gate_areas $name/$terminal]
+    set cell [lindex [get_lib_cells */$name] 0]
+    if {$cell eq "" || [get_property $cell dont_use]} {
+      continue
+    }
+    set candidate [dict get $::gate_areas $key]
     if {$candidate > $area} {
       lappend candidates [list $candidate $name]
     }
