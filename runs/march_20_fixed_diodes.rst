@@ -1,0 +1,116 @@
+.. ============================================================================
+.. march_20_fixed_diodes.rst   Fixed input diodes, march run 20, orkney run 48
+.. ============================================================================
+
+==================================================================
+Fixed input diodes: march run 20 and orkney run 48, not signed off
+==================================================================
+
+The Release 1.2 build (orkney_46_release_build.rst) left 21 partition
+hops over the strict antenna deck's ratio, up to 294.3, because the tree
+stage's hold repair had put a delay cell on the partition's input nets
+ahead of the input buffers, away from the diodes. This record gives the
+cure and the two builds that carried it. Neither signed off, so Release
+1.1 stays the signed-off release.
+
+Cause, read from march run 19's databases
+=========================================
+
+A script over the port nets of march run 19 (the Release 1.2 build)
+measured, for each of the 164 signal inputs, the distance from its diode
+to the nearest cell that the net drives:
+
+==============  ==========================  ========  ========  ========  ===============
+Database        Port nets with a hold cell  Median    90%       Worst     Over 10 um
+==============  ==========================  ========  ========  ========  ===============
+3_place         0                           1.9 um    3.8 um    7.6 um    0
+4_cts           159                         66.1 um   113.3 um  280.7 um  156
+6_final         160                         68.6 um   116.0 um  280.7 um  164
+==============  ==========================  ========  ========  ========  ===============
+
+Even against the input buffers that the hold cells stand in front of,
+the diodes had moved 12.8 um at the median and 177 um at most in the tree
+stage's legalisation.
+
+Cure (flow/march/input_diodes.tcl)
+==================================
+
+Each trial below ran the tree stage alone on march run 19's synthesis and
+placement, at 4 or 8 threads.
+
+- Diodes placed again beside the gates after the tree stage's repair:
+  68 of 164 ended over 15 um from their cell, since hold cells crowd the
+  partition's edge by then. Not kept.
+- Diodes placed at placement, each diode and its cell fixed (FIRM), and
+  the port nets and those cells marked dont_touch: the tree stage inserted
+  3,836 hold cells instead of 978, in front of each register. Not kept.
+- As above with only the port nets dont_touch: 991 hold cells, none on a
+  port net, every diode within 7.6 um of its cell. Repair resized four
+  fixed input buffers (to buf_2 and buf_4), which then overlapped their
+  fixed diodes and failed the placement check.
+- Kept: the last, with every later legalisation (tree stage, global
+  route, ECO) done through a wrapper that frees the fixed cells that
+  overlap one another, legalises, fails the stage if any cell on a port
+  net has no diode within 15 um, and fixes them again. The tree and
+  global-route stages of the trial then passed with the farthest diode at
+  7.62 um, and global routing's repair ended at -0.466 ns (run 19:
+  -0.458 ns).
+
+Builds
+======
+
+Build of commit 1d51738 (``make signoff NUM_CORES=8``, fresh clone, empty
+build, from 18:25 UTC on 25 December): the partition's ECO stopped after
+its first route with ODB-0373, as antenna repair tried to add a diode to
+the dont_touch port net ``scan_in[3]``. The wrapper now lifts the mark
+around ``repair_antennas`` (commit 336a3ba), and the check no longer
+counts extra diodes on a port net as a fault. The ECO of that build's
+routed partition, run again with the fix, inserted 74 diodes in one
+round and ended clean.
+
+Build of commit 336a3ba (march run 20, orkney run 48; fresh clone, empty
+build, from 19:38 UTC): the ``make signoff`` was given
+``SIGNOFF_FLAGS="--release --record"``, which the sign-off command
+refuses ("CI and releases compare figures with the record; write it in a
+run of your own"), so neither level's sign-off ran within it. The
+partition's sign-off was then run by hand with ``--record`` on the same
+build. The top's ECO stopped on signal 11 in its third antenna round,
+inside ``sta::find_equiv_cells`` on ``sg13g2_a221oi_1``, a cell with no
+other size; a session of its own that reads the cell library and calls
+it on that cell crashes the same way. The ECO's antenna loop now takes a
+gate's larger sizes from the cell LEF by name (commit 04148ba), and the
+top's stages from the ECO on were run again with that fix by direct
+calls to the flow in the same build folder.
+
+Partition: march run 20
+=======================
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed, 398 s
+           fail setup/func/slow_1p08V_125C: -0.89235 ns (at least 0), u_core.u_launch.entry_q[0][1]$_DFFE_PP_/Q to u_core.u_loop.slot_x_q[5][4]$_DFFE_PP_/D; 8 of 15009 endpoints miss, by 6.975 ns in all
+   SIGNOFF FAIL march (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed: DRC, LVS, the flow's antenna check, equivalence,
+gatesim, crossings, power (52.9 mW), IR (0.05%), coverage (99.83% and
+99.66%) and mutants (29 of 30, 18 of 20). Hold is +0.024 ns at the fast
+corner (run 19: +0.058 ns). Cell area is 1,078,322 um2 and wire length
+2,654,120 um. ``--record`` did not write runs/signoff.csv on the failing
+run.
+
+The miss is made in the ECO stage. Its session read +0.227 ns of setup
+at the slow corner after repair, and -0.819 ns with 8 endpoints failing
+after its reroute, but the stage does not fail on setup, so the build
+went on. The failing path runs through 21 ``sg13g2_buf_1`` cells in a row
+(``rebuffer34890`` to ``rebuffer34910``). The ECO removes chains of three
+or more rebuffer cells before its repair; its own setup repair then
+built this one again, 38 cells long from ``rebuffer33852``, which an
+ECO session of a copy of the build reads after its repair:
+
+.. code-block:: text
+
+   eco chain 38: rebuffer34910 .. rebuffer33852
+   eco rebuffer chains repair: 38 cells
+
+The same partition database from the build of 1d51738, given the ECO
+again with the diode fix, gave the same -0.819 ns, so the figure repeats.
