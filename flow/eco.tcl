@@ -117,36 +117,42 @@ proc rebuffer_next {inst} {
   return $load
 }
 
-set rebuffers [dict create]
-foreach inst [$block getInsts] {
-  if {[string match rebuffer* [$inst getName]]} {
-    dict set rebuffers [$inst getName] $inst
+proc remove_rebuffer_chains {label} {
+  set block $::block
+  set rebuffers [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match rebuffer* [$inst getName]]} {
+      dict set rebuffers [$inst getName] $inst
+    }
   }
-}
-set heads [dict keys $rebuffers]
-foreach name [dict keys $rebuffers] {
-  set next [rebuffer_next [dict get $rebuffers $name]]
-  if {$next ne ""} {
-    set heads [lsearch -all -inline -not -exact $heads [$next getName]]
+  set heads [dict keys $rebuffers]
+  foreach name [dict keys $rebuffers] {
+    set next [rebuffer_next [dict get $rebuffers $name]]
+    if {$next ne ""} {
+      set heads [lsearch -all -inline -not -exact $heads [$next getName]]
+    }
   }
-}
-set chain_cells {}
-foreach name $heads {
-  set chain [list $name]
-  set next [rebuffer_next [dict get $rebuffers $name]]
-  while {$next ne ""} {
-    lappend chain [$next getName]
-    set next [rebuffer_next $next]
+  set chain_cells {}
+  foreach name $heads {
+    set chain [list $name]
+    set next [rebuffer_next [dict get $rebuffers $name]]
+    while {$next ne ""} {
+      lappend chain [$next getName]
+      set next [rebuffer_next $next]
+    }
+    if {[llength $chain] >= 3} {
+      puts "eco chain [llength $chain]: [lindex $chain 0] .. [lindex $chain end]"
+      lappend chain_cells {*}$chain
+    }
   }
-  if {[llength $chain] >= 3} {
-    puts "eco chain [llength $chain]: [lindex $chain 0] .. [lindex $chain end]"
-    lappend chain_cells {*}$chain
+  puts "eco rebuffer chains $label: [llength $chain_cells] cells"
+  if {!$::hold_only && [llength $chain_cells] > 0} {
+    remove_buffers {*}$chain_cells
   }
+
+  return [llength $chain_cells]
 }
-puts "eco rebuffer chains: [llength $chain_cells] cells"
-if {!$hold_only && [llength $chain_cells] > 0} {
-  remove_buffers {*}$chain_cells
-}
+remove_rebuffer_chains before
 
 # ----------------------------------------------------------- repair ----
 # This session read the routed partition's worst setup slack at +0.024
@@ -162,6 +168,15 @@ if {!$hold_only} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer" \
     -skip_last_gasp
+  # The repair can build a chain again: in march run 20 it grew one to
+  # 38 rebuffer cells, which read +0.227 ns here and -0.819 ns after the
+  # route. Chains are removed once more and setup repaired without new
+  # buffers; on a copy of that build the stage then read +0.251 ns after
+  # its route (march_20_fixed_diodes.rst).
+  report_scenes setup
+  if {[remove_rebuffer_chains repair]} {
+    repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap" -skip_last_gasp
+  }
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 report_scenes repaired
@@ -437,4 +452,13 @@ orfs_write_db $::env(RESULTS_DIR)/$::eco_name.odb
 # --------------------------------------------------------- after ----
 extract
 report_scenes eco
+
+# A setup miss after the route fails the stage, whose database stays for
+# reading; march run 20 went on to sign-off with one of -0.819 ns.
+foreach name [sta::scenes] {
+  set setup [expr {[sta::worst_slack_scene [sta::find_scene $name] max] * 1e9}]
+  if {$setup < 0} {
+    error [format "eco: setup slack %.3f ns in scene %s after the route" $setup $name]
+  }
+}
 file delete -force $::env(RESULTS_DIR)/$::eco_name.spef

@@ -114,3 +114,27 @@ ECO session of a copy of the build reads after its repair:
 
 The same partition database from the build of 1d51738, given the ECO
 again with the diode fix, gave the same -0.819 ns, so the figure repeats.
+
+ECO change
+==========
+
+The ECO now removes rebuffer chains once more after its setup repair and
+repairs setup again without new buffers (flow/eco.tcl). An ECO session
+of build 1d51738's routed partition (the same database, given the same
+stage) then read:
+
+.. code-block:: text
+
+   eco chain 38: rebuffer34910 .. rebuffer33852
+   eco rebuffer chains repair: 38 cells
+   eco repaired  slow  setup   0.192 ns  hold   0.178 ns
+   eco eco       slow  setup   0.251 ns  hold   0.108 ns
+   eco eco       fast  setup   2.301 ns  hold   0.029 ns
+   eco eco       endpoints failing setup 0, hold 0
+
+with 37 and 1 antenna nets by round and none after. It was not finished,
+signed off or built into a top. Fast hold in that session is +0.029 ns,
+against +0.055 ns in run 19's. The stage also fails now when any
+corner's setup is negative after its route; that test uses the same
+expression that printed -0.819 ns in run 20's ECO, but it has not yet
+been seen to fail in a run.
