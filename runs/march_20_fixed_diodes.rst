@@ -115,6 +115,52 @@ ECO session of a copy of the build reads after its repair:
 The same partition database from the build of 1d51738, given the ECO
 again with the diode fix, gave the same -0.819 ns, so the figure repeats.
 
+Top: orkney run 48
+==================
+
+The top was built on march run 20's views, through its ECO stages again
+with the ECO fix of 04148ba (22:30 to 23:33 UTC, 8 threads), then signed
+off without the release bars (``signoff run signoff/orkney.toml -j 6``)
+beside ``make checks NUM_CORES=6``, in the same build folder.
+
+- ECO: antenna nets 84, 10, 9, 2 and 0 by round; in the second round one
+  gate was swapped (``fanout17578/A``, ``sg13g2_buf_1`` to ``buf_4``), and
+  the third round's nine nets, whose gates have no larger size, took 11
+  diodes. The fast hold pass repaired to +0.073 ns after its route; its
+  slow-corner guard read 0.805 ns before and 0.216 ns after, above the
+  0.02 ns margin.
+- Sign-off: ``SIGNOFF FAIL orkney (not signed off): 29 passed; failed:
+  levels, record``. Levels fails because the partition's report reads
+  FAIL. Record: setup 0.143 ns against 0.806 recorded, excepted
+  endpoints 3228 against 3214. Clocks passed all 16 items, so the
+  ``sg13g2_buf_4`` split stage cured the typical-corner slew of run 46.
+  Setup +0.143 ns (func slow), hold +0.099 ns (fast), cell area
+  792,815 um2, wire 2,259,924 um, power 224.3 mW, IR 0.82%, mutants 26 of
+  30 and 19 of 20.
+- Own checks: tap spread 11 and 4 ps, insertion 4.769 and 2.139 ns, skew
+  0.618 and 0.245 ns, hold buffers 9.10% (partition) and 7.55% (top),
+  utilization, layers, scan shift and reset all pass. Flat timing fails
+  at func slow only, on the partition's own miss (-0.819 ns into
+  ``u_march0/u_core.u_loop.slot_x_q[7][4]``).
+- Strict antenna check (31 min at 6 threads): 112 markers against 254 on
+  run 46, on 12 nets over 200 against 26. No partition input is among
+  them: the 21 hop nets of run 46 are gone. Two nets stay over 220, both
+  top nets that a partition output drives, whose gate is a hold cell
+  that the top's repair put ahead of the top's diode:
+
+  ==================  ===========  =========
+  Net                 Worst ratio  Gate
+  ==================  ===========  =========
+  ``px_data[34]``     308.5        hold21020
+  ``px_data[46]``     225.9        hold21067
+  ==================  ===========  =========
+
+  The other ten, from 200.0 to 206.3, are ``m_axi_rdata`` inputs at hold
+  cells, two SRAM inputs and one register input inside the partition,
+  and the staging SRAM's clock. The top needs the partition's cure for
+  its own diodes: fixed beside the cells that a partition output drives,
+  with those nets kept from repair.
+
 ECO change
 ==========
 

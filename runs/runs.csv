@@ -58,3 +58,4 @@ march_19,march,6_final,0.133,0.000,0.058,0,0,,orkney_46_release_build.rst
 orkney_46,orkney,6_final,0.806,0.000,0.075,0,0,,orkney_46_release_build.rst
 orkney_47,orkney,4_cts trial,,,,,,,orkney_46_release_build.rst
 march_20,march,6_final,-0.892,,0.024,0,0,1078322,march_20_fixed_diodes.rst
+orkney_48,orkney,6_final,0.143,,0.099,0,0,792815,march_20_fixed_diodes.rst

@@ -10,7 +10,7 @@ The design has one top level (`orkney`), four placements of the hardened
 
 ![Routed top of orkney run 46: the four partitions (black outlines) with their 16 SRAMs and the two staging SRAMs (blue), standard cells (grey), the clock trunk (red) and the top's clock branches (orange), without the supply grid](runs/orkney_routed.png)
 
-**Status: Release 1.1 is signed off; Release 1.2 is not built yet.**
+**Status: Release 1.1 is signed off; Release 1.2 is not.**
 The Release 1.2 build of commit 97f422a (march run 19 and orkney run 46,
 runs/orkney_46_release_build.rst) gave SIGNOFF PASS at `march` and SIGNOFF
 FAIL at `orkney` (clock-pin slew at the typical corner, 150.77 ps against
@@ -20,10 +20,16 @@ causes are now cured in the flow: the split stage of the top's tree is a
 `sg13g2_buf_4`, and the partition's input diodes are fixed beside their
 cells from placement on, with the port nets kept from repair
 (runs/march_20_fixed_diodes.rst). The next build with those changes
-(commit 336a3ba, march run 20) missed the partition's setup by 0.892 ns
-at the slow corner: its ECO's setup repair built a chain of 38 rebuffer
-cells that routed long, and the stage did not fail on it. That miss is
-open. The rest of this section and the table below describe Release 1.1.
+(commit 336a3ba, march run 20 and orkney run 48) missed the partition's
+setup by 0.892 ns at the slow corner: its ECO's setup repair built a
+chain of 38 rebuffer cells that routed long. The ECO now removes such
+chains after its repair (+0.251 ns after the route on a copy of that
+build, not yet signed off). The top of that build passed every
+sign-off item but levels and record, clock slew included, and the strict
+antenna check no longer finds a partition input; two top nets at hold
+cells behind partition outputs stay over the ratio (worst 308.5). These
+misses are open in signoff/pending. The rest of this section and the
+table below describe Release 1.1.
 
 Release 1.1 is commit a45b06e. One `make signoff` with the release bars,
 from an empty build folder in a fresh clone of that commit, rebuilt both
