@@ -142,8 +142,9 @@ through global placement with the flow check (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies),
 `signoff run --early` on both levels, and the floorplan check of both placed
 levels. The bench's coverage and mutants at both levels run beside the
-flow. From a clean clone of commit 1ecebb6 on 3 threads, with an empty
-HOME, it passed 8 of 8 parts in 13.7 minutes. Other targets: `make cases`, `make bench`, `make synth`,
+flow. From a clean clone of commit 41ba997 on 3 threads, with an empty
+HOME, it passed 8 of 8 parts in 13.1 minutes, and of commit 605d13e on 6
+threads in 14.5 minutes. Other targets: `make cases`, `make bench`, `make synth`,
 `make place`, `make cts`, `make route`, `make finish`, `make early`,
 `make check-floorplan`, `make checks` (the project's own sign-off scripts:
 scan shift, four-state reset, tap report, flat timing, hold-buffer share,
