@@ -150,7 +150,7 @@ views-march: $(MARCH_VIEWS_FROM)
 # ============================================================================
 ORKNEY_SETTINGS := $(FLOW_COMMON) $(addprefix flow/orkney/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl \
                    place_seed.tcl clock_tree.tcl antennas.tcl fastroute.tcl post_cts.tcl trunk_route.tcl \
-                   trunk_first.tcl trunk_release.tcl trunk_open.tcl) $(BUILD)/orkney/flow.sdc
+                   trunk_first.tcl trunk_release.tcl trunk_open.tcl input_diodes.tcl) $(BUILD)/orkney/flow.sdc
 
 synth-orkney: $(BUILD)/orkney/flow.sdc views-march
 	$(STAGE) $(STAMPS)/orkney.synth $(MARCH_VIEW_FILES) $(RTL_DIR)/common $(RTL_DIR)/orkney \

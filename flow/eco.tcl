@@ -16,8 +16,8 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
-# A level with fixed input diodes legalises around them and checks each
-# still stands beside its cell (flow/march/input_diodes.tcl).
+# A level with input diodes legalises through their wrapper, which checks
+# that each still stands beside its gate (input_diodes.tcl of the level)
 set diodes $::env(FLOW_DIR)/$::env(DESIGN_NAME)/input_diodes.tcl
 if {[file exists $diodes]} {
   source $diodes

@@ -4,39 +4,11 @@
 
 # A partition protects its own inputs with a diode beside each cell that
 # they drive, and its abstract carries the gate, diffusion and wire areas
-# of its pins. A top wire from a partition output into a top cell has no
-# such diode, so one is placed beside each top cell input that a
-# partition drives, before global routing, whatever the wire's length.
-set block   [ord::get_db_block]
-set diode   [[ord::get_db] findMaster sg13g2_antennanp]
-set count   0
-
-foreach partition [$block getInsts] {
-  if {[[$partition getMaster] getName] ne "march"} {
-    continue
-  }
-  foreach iterm [$partition getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} {
-      continue
-    }
-    foreach sink [$net getITerms] {
-      set cell [$sink getInst]
-      if {[[$cell getMaster] isBlock] || ![$sink isInputSignal]} {
-        continue
-      }
-      set location [$cell getLocation]
-      set inst [odb::dbInst_create $block $diode "antenna_[$partition getName]_[incr count]"]
-      $inst setLocation [lindex $location 0] [lindex $location 1]
-      $inst setPlacementStatus PLACED
-      [$inst findITerm A] connect $net
-    }
-  }
-}
-puts "antennas: $count diodes at top cells that the partitions drive"
-
-# Diodes join the supplies, then find legal sites beside their pins
-global_connect
+# of its pins. A top cell input on a net from a partition output gets a
+# diode beside it in every legalisation of this stage, the first one
+# here, before global routing (input_diodes.tcl).
+source $::env(FLOW_DIR)/orkney/input_diodes.tcl
+input_diode_wrap 5_1_grt
 detailed_placement
 check_placement
 
