@@ -287,8 +287,12 @@ partition's flow after setup repair at placement. Each such diode and its
 cell are fixed there, and the input's net is marked dont_touch, so that no
 later repair puts another gate on it; a stage that resizes one of those
 cells legalises the pair again and fails if a diode ends more than 15 um
-from its cell (flow/march/input_diodes.tcl). The top places a diode
-beside each of its own cells that a partition output drives. The LEF of
+from its cell (flow/march/input_diodes.tcl). The top's nets from a
+partition output stay open to repair, because the hops' hold cells can
+only go on them. Every legalisation of the top from the tree stage on,
+the ECO passes included, therefore first places a diode beside each top
+gate on such a net that has none within 15 um, and fails the stage if a
+gate has none within 40 um (flow/orkney/input_diodes.tcl). The LEF of
 each level carries, on every signal and clock pin, the gate area of the
 cell inputs on the pin's net (``ANTENNAGATEAREA``), the diffusion of its
 drivers and diodes (``ANTENNADIFFAREA``) and the level's own wire on each

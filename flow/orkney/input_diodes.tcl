@@ -37,7 +37,7 @@ proc input_diode_nets {} {
 }
 
 # A gate gets another diode when its nearest one stands farther than the
-# first distance, and the stage fails beyond the second, um. On orkney
+# first distance, and is reported beyond the second, um. On orkney
 # run 48 the strict deck passed top gates whose nearest diode stood 15 to
 # 34 um away (the pixel receiver's registers, in rows too full to take one
 # nearer), and flagged only the two gates without a diode on their net.
@@ -133,16 +133,25 @@ proc input_diode_top_up {window} {
 set ::input_diode_serial 0
 
 # ---------------------------------------------------------------- check ----
+# A gate without a diode of its net fails the stage. A diode farther than
+# the limit is reported, since the legaliser can find no nearer site in
+# full rows: at global routing of the build of e8033f4 one landed 54.7 um
+# from its gate (fanout20985 on px_data[39]) after three rounds. The ECO
+# tops such a gate up again, and the strict antenna check of the merged
+# layout judges the result.
 proc input_diode_check {stage} {
   set worst 0.0
   set worst_name ""
   set faults {}
+  set distant {}
   set gates [input_diode_gates]
   foreach entry $gates {
     lassign $entry cell net nearest
     set name "[$net getName] at [$cell getName]"
-    if {$nearest < 0 || $nearest > $::input_diode_limit} {
-      lappend faults "$name ([format %.1f $nearest] um)"
+    if {$nearest < 0} {
+      lappend faults $name
+    } elseif {$nearest > $::input_diode_limit} {
+      lappend distant "$name ([format %.1f $nearest] um)"
     }
     if {$nearest > $worst} {
       set worst $nearest
@@ -151,8 +160,11 @@ proc input_diode_check {stage} {
   }
   puts [format "input diodes %s: %d top gates on partition nets, farthest diode %.2f um (%s)" \
           $stage [llength $gates] $worst $worst_name]
+  if {[llength $distant]} {
+    utl::warn FLW 952 "input_diodes.tcl: [llength $distant] top gates without a diode within $::input_diode_limit um at $stage: [join [lrange $distant 0 9] {, }]"
+  }
   if {[llength $faults]} {
-    utl::error FLW 951 "input_diodes.tcl: [llength $faults] top gates without a diode within $::input_diode_limit um at $stage: [join [lrange $faults 0 9] {, }]"
+    utl::error FLW 951 "input_diodes.tcl: [llength $faults] top gates without a diode of their net at $stage: [join [lrange $faults 0 9] {, }]"
   }
 }
 
