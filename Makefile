@@ -32,12 +32,12 @@ eco_setup = $(call orfs,$(1),CORNERS=slow ECO_SETUP_INPUT=$(2) ECO_SETUP_STEP=$(
               RUN_LOG_NAME_STEM=5_5_eco_setup_$(3) run)
 
 # Hold-only ECO pass of one level on the first pass's result, with its
-# slow-corner setup read before and checked after:
+# slow-corner setup read before and checked after (flow/LEVEL/eco_hold.tcl):
 # $(call eco_hold,LEVEL,CORNERS[,VARIABLES])
 eco_hold = bash -c 'rm -f $(call results,$(1))/5_5_eco_hold.odb && \
                     $(call eco_setup,$(1),5_4_eco.odb,before) && \
                     $(call orfs,$(1),CORNERS="$(2)" $(3) ECO_HOLD_ONLY=1 \
-                    ECO_INPUT=5_4_eco.odb ECO_NAME=5_5_eco_hold RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_hold run) && \
+                    ECO_INPUT=5_4_eco.odb ECO_NAME=5_5_eco_hold RUN_SCRIPT=$(PROJECT)/flow/$(1)/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold run) && \
                     $(call eco_setup,$(1),5_5_eco_hold.odb,after) && \
                     cp $(call results,$(1))/5_5_eco_hold.odb $(call results,$(1))/5_route.odb'
 
@@ -220,7 +220,7 @@ eco-orkney: route-orkney
 ECO_SLOW_SETUP_MARGIN := 0.02
 
 eco-hold-orkney: eco-orkney
-	$(STAGE) $(STAMPS)/orkney.eco_hold $(STAMPS)/orkney.eco flow/eco.tcl flow/eco_setup.tcl \
+	$(STAGE) $(STAMPS)/orkney.eco_hold $(STAMPS)/orkney.eco flow/eco.tcl flow/eco_setup.tcl flow/orkney/eco_hold.tcl \
 	  flow/orkney/trunk_route.tcl flow/orkney/trunk_first.tcl flow/orkney/trunk_release.tcl flow/orkney/trunk_open.tcl \
 	  flow/orkney/tie_cells.tcl -- \
 	  $(call eco_hold,orkney,fast,$(ORKNEY_ECO_HOOKS) ECO_HOLD_MARGIN=0.10)

@@ -30,7 +30,8 @@ file delete -force $spef
 
 # ------------------------------------------------------------ slack ----
 set worst [expr {[sta::worst_slack_cmd max] * 1e9}]
-set path  [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+# One path a group comes back: the worst of them is named
+set path  [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
 set endpoint [get_full_name [get_property $path endpoint]]
 puts [format "eco slow setup %-6s %-18s %7.3f ns  margin %.3f ns  %s" \
         $step [file rootname $input] $worst $margin $endpoint]
