@@ -291,9 +291,10 @@ from its cell (flow/march/input_diodes.tcl). The top's nets from a
 partition output stay open to repair, because the hops' hold cells can
 only go on them. Every legalisation of the top from the tree stage on,
 the ECO passes included, therefore first places a diode beside each top
-gate on such a net that has none within 15 um, reports a gate whose
-nearest diode stands over 40 um away, and fails the stage if a gate has
-no diode of its net (flow/orkney/input_diodes.tcl). The LEF of
+gate on such a net that has none within 40 um, at most three times a
+gate, reports a gate whose nearest diode stands farther, and fails the
+stage if a gate has no diode of its net (flow/orkney/input_diodes.tcl).
+The LEF of
 each level carries, on every signal and clock pin, the gate area of the
 cell inputs on the pin's net (``ANTENNAGATEAREA``), the diffusion of its
 drivers and diodes (``ANTENNADIFFAREA``) and the level's own wire on each

@@ -36,13 +36,17 @@ proc input_diode_nets {} {
   return [lsort -unique $nets]
 }
 
-# A gate gets another diode when its nearest one stands farther than the
-# first distance, and is reported beyond the second, um. On orkney
-# run 48 the strict deck passed top gates whose nearest diode stood 15 to
-# 34 um away (the pixel receiver's registers, in rows too full to take one
-# nearer), and flagged only the two gates without a diode on their net.
-set ::input_diode_near  15.0
+# A gate gets a diode when none of its net stands within the limit, um,
+# and at most three in one session. On orkney run 48 the strict deck
+# passed top gates whose nearest diode stood 15 to 34 um away (the pixel
+# receiver's registers, in rows too full to take one nearer), and flagged
+# only the two gates without a diode on their net. With a new diode for
+# every gate over 15 um, at each of the ECO's legalisations, the build of
+# 2548274 put 25 diodes on px_data[50] and 32 on px_data[39], over about
+# 150 um, and 107 pins broke the 1 ns slew limit at the slow corner.
 set ::input_diode_limit 40.0
+set ::input_diode_tries 3
+set ::input_diode_given [dict create]
 
 # Each top gate on a partition net, with its net and the gap between its
 # cell and the nearest diode of that net (-1 when the net has none)
@@ -92,9 +96,14 @@ proc input_diode_top_up {window} {
   set areas {}
   foreach entry [input_diode_gates] {
     lassign $entry cell net nearest
-    if {$nearest >= 0 && $nearest <= $::input_diode_near} {
+    if {$nearest >= 0 && $nearest <= $::input_diode_limit} {
       continue
     }
+    set gate [$cell getName]
+    if {[dict exists $::input_diode_given $gate] && [dict get $::input_diode_given $gate] >= $::input_diode_tries} {
+      continue
+    }
+    dict incr ::input_diode_given $gate
     set name "antenna_top_[incr ::input_diode_serial]"
     while {[$block findInst $name] ne "NULL"} {
       set name "antenna_top_[incr ::input_diode_serial]"
