@@ -49,6 +49,13 @@ layout (orkney_44_antenna_check.rst). Bench run 6 (bench_06_mutants.rst)
 answers the mutants that survived Release 1.1, with the proofs that
 ``make mutant-proofs`` runs.
 
+March run 19 and orkney run 46 (orkney_46_release_build.rst), march run
+20 and orkney run 48 (march_20_fixed_diodes.rst), and march run 21 and
+orkney run 49 (orkney_49_top_diodes.rst) are builds towards Release 1.2,
+each a ``make signoff`` with the release bars. None has signed off at
+both levels. The last record also holds the one failing run of the
+partition ECO's setup guard, on a bad input.
+
 The worst sign-off paths of each mode and corner in the Release 1.1 runs
 (worst_paths_march.txt, worst_paths_orkney.txt), the pictures of the
 placed levels (march.png, orkney.png) and of the routed top

@@ -59,3 +59,5 @@ orkney_46,orkney,6_final,0.806,0.000,0.075,0,0,,orkney_46_release_build.rst
 orkney_47,orkney,4_cts trial,,,,,,,orkney_46_release_build.rst
 march_20,march,6_final,-0.892,,0.024,0,0,1078322,march_20_fixed_diodes.rst
 orkney_48,orkney,6_final,0.143,,0.099,0,0,792815,march_20_fixed_diodes.rst
+march_21,march,6_final,0.199,0.000,0.034,0,0,1077993,orkney_49_top_diodes.rst
+orkney_49,orkney,6_final,0.060,0.000,0.047,0,0,791579,orkney_49_top_diodes.rst

@@ -11,25 +11,18 @@ The design has one top level (`orkney`), four placements of the hardened
 ![Routed top of orkney run 46: the four partitions (black outlines) with their 16 SRAMs and the two staging SRAMs (blue), standard cells (grey), the clock trunk (red) and the top's clock branches (orange), without the supply grid](runs/orkney_routed.png)
 
 **Status: Release 1.1 is signed off; Release 1.2 is not.**
-The Release 1.2 build of commit 97f422a (march run 19 and orkney run 46,
-runs/orkney_46_release_build.rst) gave SIGNOFF PASS at `march` and SIGNOFF
-FAIL at `orkney` (clock-pin slew at the typical corner, 150.77 ps against
-150 ps, and its record), and the strict antenna check of the merged GDS
-found 21 partition-to-partition nets over the ratio (worst 294.3). Both
-causes are now cured in the flow: the split stage of the top's tree is a
-`sg13g2_buf_4`, and the partition's input diodes are fixed beside their
-cells from placement on, with the port nets kept from repair
-(runs/march_20_fixed_diodes.rst). The next build with those changes
-(commit 336a3ba, march run 20 and orkney run 48) missed the partition's
-setup by 0.892 ns at the slow corner: its ECO's setup repair built a
-chain of 38 rebuffer cells that routed long. The ECO now removes such
-chains after its repair (+0.251 ns after the route on a copy of that
-build, not yet signed off). The top of that build passed every
-sign-off item but levels and record, clock slew included, and the strict
-antenna check no longer finds a partition input; two top nets at hold
-cells behind partition outputs stay over the ratio (worst 308.5). These
-misses are open in signoff/pending. The rest of this section and the
-table below describe Release 1.1.
+The latest Release 1.2 build (march run 21 and orkney run 49,
+runs/orkney_49_top_diodes.rst) gave SIGNOFF PASS at `march`, with setup
++0.199 ns and fast hold +0.034 ns, and every one of the project's checks
+passed, the strict antenna check of the merged GDS included (no marker
+over 220, four nets between 200 and 206.3). The top failed sign-off on
+slew at the slow corner (107 pins, worst 1.291 ns against 1 ns)
+and on its record. The slew miss lies at the top's new antenna diodes,
+which the flow had added again at every legalisation, 25 of them on one
+net; the rule of commit cd7cdb7, which adds a diode only where none
+stands within 40 um, is not yet built to sign-off. The two misses are open
+in signoff/pending. The rest of this section and the table below describe
+Release 1.1.
 
 Release 1.1 is commit a45b06e. One `make signoff` with the release bars,
 from an empty build folder in a fresh clone of that commit, rebuilt both
@@ -142,9 +135,8 @@ through global placement with the flow check (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies),
 `signoff run --early` on both levels, and the floorplan check of both placed
 levels. The bench's coverage and mutants at both levels run beside the
-flow. From a clean clone of commit 41ba997 on 3 threads, with an empty
-HOME, it passed 8 of 8 parts in 13.1 minutes, and of commit 605d13e on 6
-threads in 14.5 minutes. Other targets: `make cases`, `make bench`, `make synth`,
+flow. From a clean clone of commit d2cf197 on 3 threads, with an empty
+HOME, it passed 8 of 8 parts in 14.7 minutes. Other targets: `make cases`, `make bench`, `make synth`,
 `make place`, `make cts`, `make route`, `make finish`, `make early`,
 `make check-floorplan`, `make checks` (the project's own sign-off scripts:
 scan shift, four-state reset, tap report, flat timing, hold-buffer share,
