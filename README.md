@@ -136,7 +136,8 @@ constraints that match nothing, illegal macros, unconnected supplies),
 `signoff run --early` on both levels, and the floorplan check of both placed
 levels. The bench's coverage and mutants at both levels run beside the
 flow. From a clean clone of commit d2cf197 on 3 threads, with an empty
-HOME, it passed 8 of 8 parts in 14.7 minutes. Other targets: `make cases`, `make bench`, `make synth`,
+HOME, it passed 8 of 8 parts in 14.7 minutes, and of commit 6480eaa in
+15.6 minutes. Other targets: `make cases`, `make bench`, `make synth`,
 `make place`, `make cts`, `make route`, `make finish`, `make early`,
 `make check-floorplan`, `make checks` (the project's own sign-off scripts:
 scan shift, four-state reset, tap report, flat timing, hold-buffer share,
