@@ -243,12 +243,39 @@ stopped as intended:
 An earlier attempt with the true clock and setup repair off did not fail,
 because the route alone lifted setup from -0.007 ns to +0.046 ns.
 
+Trial of the new diode rule
+===========================
+
+Orkney run 50 is a trial of commit cd7cdb7: the top built again from run
+49's synthesis by the same flow calls as the Makefile's top stages, at 8
+threads, from 05:29 to 07:17 UTC, with march run 21 as its partition. It
+is not a ``make signoff`` build. Its diodes stood within 38.4 um of every
+gate at the tree stage, global routing and the ECO, and its final layout
+holds 357 top diodes on 130 nets, at most 4 on one net, against 657 on
+163 nets in run 49. Its fast pass took the slow setup from +0.671 ns to
++0.089 ns in the guard's session. The top's sign-off, run on it without
+the release bars, passed every check but the record:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 159 s
+   FAIL  record       14 of 16 items passed, 0 s
+           fail excepted_endpoints: 3216, recorded as 3214 (within 0.02)
+           fail setup_slack_ns: 0.13233, recorded as 0.80633 (within 0.17)
+   SIGNOFF FAIL orkney (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+Setup is +0.132 ns (func slow, the pose gate), hold +0.034 ns (fast) and
++0.177 ns (slow), the worst clock-pin slew 0.749 ns, cell area
+790,480 um2, power 224.2 mW and IR drop 0.82%, with 26 of 30 and 19 of
+20 mutants caught. The strict antenna check of its GDS had not finished when this record
+was written.
+
 Open and not run
 ================
 
-- The top is not signed off: slew at the diodes, fixed in
-  cd7cdb7 but not yet built to sign-off, and the record. Both stand in
-  signoff/pending.
+- The top is not signed off. The slew at the diodes is cured in cd7cdb7,
+  which orkney run 50 shows in a trial, not in a ``make signoff`` build.
+  The record stands in signoff/pending.
 - The fast pass costs the pose gate's path about 0.6 ns of slow setup,
   with or without the port nets kept from it. Its last figure is
   +0.024 ns in the guard's session and +0.060 ns at sign-off.

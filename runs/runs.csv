@@ -61,3 +61,4 @@ march_20,march,6_final,-0.892,,0.024,0,0,1078322,march_20_fixed_diodes.rst
 orkney_48,orkney,6_final,0.143,,0.099,0,0,792815,march_20_fixed_diodes.rst
 march_21,march,6_final,0.199,0.000,0.034,0,0,1077993,orkney_49_top_diodes.rst
 orkney_49,orkney,6_final,0.060,0.000,0.047,0,0,791579,orkney_49_top_diodes.rst
+orkney_50,orkney,6_final trial,0.132,0.000,0.034,0,0,790480,orkney_49_top_diodes.rst

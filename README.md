@@ -19,10 +19,12 @@ over 220, four nets between 200 and 206.3). The top failed sign-off on
 slew at the slow corner (107 pins, worst 1.291 ns against 1 ns)
 and on its record. The slew miss lies at the top's new antenna diodes,
 which the flow had added again at every legalisation, 25 of them on one
-net; the rule of commit cd7cdb7, which adds a diode only where none
-stands within 40 um, is not yet built to sign-off. The two misses are open
-in signoff/pending. The rest of this section and the table below describe
-Release 1.1.
+net. Commit cd7cdb7 adds a diode only where none stands within 40 um, and
+a trial top of that commit (orkney run 50, built by direct flow calls on
+run 21's partition, not by `make signoff`) passed every sign-off check
+but the record, with setup +0.132 ns and fast hold +0.034 ns. The record
+is open in signoff/pending until a release build renews it. The rest of
+this section and the table below describe Release 1.1.
 
 Release 1.1 is commit a45b06e. One `make signoff` with the release bars,
 from an empty build folder in a fresh clone of that commit, rebuilt both
