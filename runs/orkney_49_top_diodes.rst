@@ -267,8 +267,9 @@ the release bars, passed every check but the record:
 Setup is +0.132 ns (func slow, the pose gate), hold +0.034 ns (fast) and
 +0.177 ns (slow), the worst clock-pin slew 0.749 ns, cell area
 790,480 um2, power 224.2 mW and IR drop 0.82%, with 26 of 30 and 19 of
-20 mutants caught. The strict antenna check of its GDS had not finished when this record
-was written.
+20 mutants caught. The strict antenna check of its GDS passed in 38.8 min on 4 threads:
+48 markers, all between 200 and 220, on the four nets of run 49 (the
+staging SRAM's clock now at 208.2).
 
 Open and not run
 ================
