@@ -77,7 +77,8 @@
       "+test=lite_domain +seed=5",
       "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=south_edge +seed=8"
+      "+test=south_edge +seed=8",
+      "+test=wall_reach +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

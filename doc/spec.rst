@@ -200,7 +200,9 @@ block ``(xi >> 3, yi >> 3)`` (section 6.2).
 
 #. ``ray = he + ((S * r_k) >>> 12)`` (hu / 16).
 #. ``far = ray + (min(S, 0) >>> 5)``, the ray height 8 posts further on.
-#. If ``far > (M << 4)``, the exponent is ``e = 7``.
+#. If ``far > (M << 4)``, the exponent is the ray's long exponent ``L``: 7 if
+   ``max(|dx|, |dy|) <= 14336`` (7/8 of a post per post of depth), 6 if it is
+   at most 28,672, and 5 otherwise.
 #. Otherwise, with ``cl = ray - hs``: ``e = 0`` if ``cl <= 0`` or
    ``cl >> CLEAR_SHIFT`` is 0, else ``e = min(6, floor(log2(cl >> CLEAR_SHIFT)))``.
 
@@ -213,6 +215,11 @@ Because ``S`` comes from step ``k - 2``, the horizon projection stays out of the
 7-cycle loop and the image does not depend on the number of rays in flight or
 on stalls. A stale horizon is lower than the current one, so it can only shorten
 steps.
+
+``far`` is the lowest ray height over 8 posts of depth, so a shorter step stays
+above it. ``L`` keeps a step past the block maximum within 7 posts along each
+axis (``|dx|`` and ``|dy|`` are at most 2.0, so ``L = 5`` always does), and the
+block map then bounds every footprint that the step passes over (section 6.2).
 
 5.4 Ray end
 -----------
@@ -271,9 +278,10 @@ one row, ``x`` a multiple of 4) writes one word in each of two banks.
 The window has 8 x 8 blocks of 8 x 8 posts. During the refill each block's
 maximum post is recorded. After the last post the map is dilated, so that each
 entry ``M(bx, by)`` holds the maximum over the blocks ``bx - 1`` to ``bx + 1``
-and ``by - 1`` to ``by + 1`` that exist. Any point within 8 posts of a sample
-lies in that neighbourhood. Descriptors are not launched until the dilation has
-finished.
+and ``by - 1`` to ``by + 1`` that exist. A footprint reaches one post beyond
+its point, so every footprint within 7 posts of a sample along each axis lies in
+that neighbourhood: posts ``8 bx - 7`` to ``8 bx + 15`` along x for a sample in
+block ``bx``. Descriptors are not launched until the dilation has finished.
 
 6.3 Rays in flight
 ------------------

@@ -271,10 +271,40 @@ def south_edge_case():
                 check_south_edge)
 
 
+def wall_scene(column_step):
+    """A plain with walls of posts, seen across them at a wide column step."""
+    registers = model.register_set(
+        TERRAIN_BASE=0x00040000, TERRAIN_PITCH=128, FOCAL=1598,
+        INV_FOCAL=656, PITCH_GAIN=13072, COLUMN_STEP=37, EYE_OFFSET=0,
+        RANGE=0xFFFF0001, STEP_LIMIT=1024, SHADE=0xF8000080)
+    if column_step == 37:
+        terrain = np.full((64, 64), 237, dtype=np.int64)
+        terrain[:, 56] = 2769
+        terrain[56, :] = 2769
+        pose = model.Pose(yaw=61314, pitch=510, px=5634, py=32768,
+                          height=56320, id=9)
+    else:
+        terrain = np.full((64, 64), 294, dtype=np.int64)
+        terrain[:, 50] = 3631
+        registers.update(FOCAL=887, INV_FOCAL=1182, PITCH_GAIN=9897,
+                         COLUMN_STEP=column_step, RANGE=0xFFFF0003)
+        pose = model.Pose(yaw=54869, pitch=1642, px=5627, py=32768,
+                          height=56048, id=9)
+    return as_posts(terrain), pose, registers
+
+
+def wall_case():
+
+    # Column 11 of eye 0 meets the wall at x = 56 where its surface projects
+    # to row 314, after passing block 5 whose dilated maximum is the plain's
+    terrain, pose, registers = wall_scene(37)
+    return Case("wall_reach", terrain, pose, registers, check_wall)
+
+
 def all_cases():
     return ([workload_case()] + terrain_cases() + terrain_a_variants()
             + [last_longest_case(), boundary_case(), window_corner_case(),
-               south_edge_case()])
+               south_edge_case(), wall_case()])
 
 
 # ----------------------------------------------------------------- checks ----
@@ -332,14 +362,21 @@ def check_window_corner(frame, case):
     assert (frame.horizon[left] == 0).all(), "the left eye sees terrain"
     for dx, dy in zip(frame.descriptors.dx[left], frame.descriptors.dy[left]):
         first = model.march_ray(case.terrain, constants, 0, int(dx), int(dy))[0]
-        assert first.exponent == 7, "a left-eye first step is short"
-        assert not (model.outside(first.x + (int(dx) << 7))
-                    or model.outside(first.y + (int(dy) << 7))), \
+        long_exponent = model.long_exponent(int(dx), int(dy))
+        assert first.exponent == long_exponent, "a left-eye first step is short"
+        assert not (model.outside(first.x + (int(dx) << long_exponent))
+                    or model.outside(first.y + (int(dy) << long_exponent))), \
             "a left-eye first step stays outside"
     x = constants.x0[1] + (frame.descriptors.dx[~left] << constants.start_shift)
     y = constants.y0[1] + (frame.descriptors.dy[~left] << constants.start_shift)
     assert ((x >> 18) >= 0).all() and ((x >> 18) <= 2).all(), "x leaves word 0"
     assert ((y >> 18) == 0).all(), "y leaves word 0"
+
+
+def check_wall(frame, case):
+    assert frame.horizon[11] == 314, "eye 0 column 11 misses the wall"
+    assert frame.exponents[6] > 0 and frame.exponents[7] > 0, \
+        "a long step length is not used"
 
 
 def config_fields(index, word):
@@ -365,6 +402,7 @@ def check_south_edge(frame, case):
     assert (frame.steps[left] == 1).all(), "a left-eye ray takes a second step"
     assert (frame.horizon[left] == model.ROWS).all(), "a left-eye column is open"
     long_steps = 0
+    blocks = model.block_maximum(case.terrain)
     corner = int(terrain[56:63, 56:64].max()) << 4
     for eye, dx, dy in zip(frame.descriptors.eye, frame.descriptors.dx,
                            frame.descriptors.dy):
@@ -384,17 +422,18 @@ def check_south_edge(frame, case):
         assert first.exponent == 6, \
             "a right-eye first step is set by the block maximum"
 
-        # Block (7, 7) before its last row stands above every 8-post step
-        # in blocks (1, 0) and (1, 1)
+        # Block (7, 7) before its last row stands above every long step in
+        # blocks (1, 0) and (1, 1)
         for step in steps:
-            if (8 <= (step.x >> 18) < 16 and (step.y >> 18) < 16
-                    and step.exponent == 7):
+            if 8 <= (step.x >> 18) < 16 and (step.y >> 18) < 16:
                 far = (constants.he + ((step.slope * step.r) >> 12)
                        + (min(step.slope, 0) >> 5))
-                assert far < corner, \
-                    "a step in block column 1 passes over block (7, 7)"
-                long_steps += 1
-    assert long_steps >= 100, "few 8-post steps in blocks (1, 0) and (1, 1)"
+                if far > (int(blocks[step.y >> 21, step.x >> 21]) << 4):
+                    assert step.exponent == model.long_exponent(int(dx), int(dy))
+                    assert far < corner, \
+                        "a step in block column 1 passes over block (7, 7)"
+                    long_steps += 1
+    assert long_steps >= 100, "few long steps in blocks (1, 0) and (1, 1)"
 
     # Post beats read as config beats 8 and 9
     words = [sum(int(post) << (16 * i) for i, post in enumerate(beat))

@@ -20,6 +20,7 @@ PARTITIONS      = 4
 QUEUE_DEPTH     = 4
 LOOP_CYCLES     = 7
 WRITE_BACK      = 6
+LONG_STEP_REACH = 14336
 
 # ------------------------------------------------------------- registers ----
 Register = collections.namedtuple("Register", "name address reset")
@@ -221,6 +222,22 @@ def block_maximum(terrain):
     return dilated
 
 
+def long_exponent(dx, dy):
+    """Exponent of a step past the block maximum, from the ray's direction."""
+    reach = max(abs(dx), abs(dy))
+    if reach <= LONG_STEP_REACH:
+        return 7
+    if reach <= 2 * LONG_STEP_REACH:
+        return 6
+    return 5
+
+
+def _long_exponent_array(dx, dy):
+    reach = np.maximum(np.abs(dx), np.abs(dy))
+    return np.where(reach <= LONG_STEP_REACH, 7,
+                    np.where(reach <= 2 * LONG_STEP_REACH, 6, 5))
+
+
 # ------------------------------------------------------ scalar reference ----
 Step = collections.namedtuple(
     "Step", "k x y r hs gx gy slope exponent row horizon shade last")
@@ -271,7 +288,7 @@ def march_ray(terrain, constants, eye, dx, dy):
         ray = k.he + ((slope * r) >> 12)
         far = ray + (min(slope, 0) >> 5)
         if far > (int(blocks[yi >> 3, xi >> 3]) << 4):
-            exponent = 7
+            exponent = long_exponent(dx, dy)
         else:
             clearance = ray - hs
             if clearance <= 0 or (clearance >> k.clear_shift) == 0:
@@ -330,6 +347,7 @@ def render(terrain, pose, registers):
     blocks = block_maximum(terrain)
     count = RAYS_PER_FRAME
     lanes = np.arange(8, dtype=np.int64)
+    long_reach = _long_exponent_array(rays.dx, rays.dy)
 
     # Ray start
     x0 = np.where(rays.eye == 0, k.x0[0], k.x0[1])
@@ -384,7 +402,8 @@ def render(terrain, pose, registers):
         exponent = np.where(shifted > 0,
                             np.minimum(6, _floor_log2(np.maximum(shifted, 1))),
                             0)
-        exponent = np.where(far > (blocks[yi >> 3, xi >> 3] << 4), 7, exponent)
+        exponent = np.where(far > (blocks[yi >> 3, xi >> 3] << 4),
+                            long_reach[ray], exponent)
         exponents += np.bincount(exponent, minlength=8)
 
         # Projection and shade

@@ -144,6 +144,48 @@ def test_case(case):
                                                   len(ray)))
 
 
+# ------------------------------------------------------------ long steps ----
+def long_step_crossings(terrain, pose, registers):
+    """Steps past the block maximum whose footprints reach a post above far."""
+    constants = model.frame_constants(pose, registers)
+    descriptors = model.ray_descriptors(constants)
+    blocks = model.block_maximum(terrain)
+    posts = terrain.astype(np.int64)
+    crossings = 0
+    for eye, dx, dy in zip(descriptors.eye, descriptors.dx, descriptors.dy):
+        dx = int(dx)
+        dy = int(dy)
+        for step in model.march_ray(terrain, constants, int(eye), dx, dy):
+            ray = constants.he + ((step.slope * step.r) >> 12)
+            far = ray + (min(step.slope, 0) >> 5)
+            xi = min(max(step.x >> 18, 0), model.WINDOW - 2)
+            yi = min(max(step.y >> 18, 0), model.WINDOW - 2)
+            if far <= (int(blocks[yi >> 3, xi >> 3]) << 4):
+                continue
+            x_end = step.x + (dx << step.exponent)
+            y_end = step.y + (dy << step.exponent)
+            x_low = max(min(step.x, x_end) >> 18, 0)
+            x_high = min((max(step.x, x_end) >> 18) + 1, model.WINDOW - 1)
+            y_low = max(min(step.y, y_end) >> 18, 0)
+            y_high = min((max(step.y, y_end) >> 18) + 1, model.WINDOW - 1)
+            if int(posts[y_low:y_high + 1, x_low:x_high + 1].max()) << 4 >= far:
+                crossings += 1
+    return crossings
+
+
+def test_long_steps():
+
+    # Walls of tall posts seen at the reset column step and at 177, the
+    # widest that does not wrap a direction
+    for column_step in (37, 177):
+        terrain, pose, registers = generate_cases.wall_scene(column_step)
+        crossings = long_step_crossings(terrain, pose, registers)
+        print("long steps over terrain, column step %d: %d"
+              % (column_step, crossings))
+        expect(crossings == 0, "%d long steps pass over terrain at column "
+               "step %d" % (crossings, column_step))
+
+
 # ---------------------------------------------------------- issue model ----
 def test_issue_model():
     schedule = model.issue_schedule([1024] * 64, slots=8)
@@ -159,6 +201,7 @@ def main():
     for case in generate_cases.all_cases():
         test_case(case)
     test_issue_model()
+    test_long_steps()
     if failures:
         print("MODEL TEST FAIL: %d checks failed" % len(failures))
         return 1

@@ -673,6 +673,7 @@ module orkney_tb;
       "lite_domain":  test_lite_domain();
       "resets":       test_resets();
       "south_edge":   test_south_edge();
+      "wall_reach":   test_wall_reach();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
@@ -1124,6 +1125,20 @@ module orkney_tb;
     expect_frame(0, next_phase());
     offer_pose(0);
     frame_begin_cycle = cycle;
+    wait_frames(1);
+    finish_frame_checks(0, 1'b0, 1'b1);
+  endtask
+
+  // Long steps past the block maximum across walls of tall posts, in
+  // directions of up to 1.06 posts per post of depth
+  task automatic test_wall_reach();
+    watchdog_cycles = 500_000;
+    power_up();
+    load_case(0, "wall_reach");
+    program_case(0);
+    expect_frame(0, next_phase());
+    frame_begin_cycle = cycle;
+    offer_pose(0);
     wait_frames(1);
     finish_frame_checks(0, 1'b0, 1'b1);
   endtask

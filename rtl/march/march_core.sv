@@ -77,6 +77,7 @@ module march_core #(
   logic [1:0]  e0_corner_parity;
   logic [1:0]  e0_half;
   logic [5:0]  e0_block;
+  logic [2:0]  e0_long_exponent;
 
   logic [5:0]  e1_block;
   logic [15:0] block_max;
@@ -183,6 +184,7 @@ module march_core #(
     .e0_corner_parity      (e0_corner_parity),
     .e0_half               (e0_half),
     .e0_block              (e0_block),
+    .e0_long_exponent      (e0_long_exponent),
     .e4_valid              (e4_valid),
     .e4_slot               (e4_slot),
     .e4_exponent           (e4_exponent),
@@ -215,6 +217,7 @@ module march_core #(
     .e0_corner_parity (e0_corner_parity),
     .e0_half          (e0_half),
     .e0_block         (e0_block),
+    .e0_long_exponent (e0_long_exponent),
     .bank_rdata       (bank_rdata),
     .e1_block         (e1_block),
     .block_max        (block_max),

@@ -39,6 +39,7 @@ module march_loop #(
   output logic [1:0]   e0_corner_parity,
   output logic [1:0]   e0_half,
   output logic [5:0]   e0_block,
+  output logic [2:0]   e0_long_exponent,
   // step exponent
   input  logic         e4_valid,
   input  logic [3:0]   e4_slot,
@@ -74,6 +75,7 @@ module march_loop #(
   logic [5:0]      slot_corner_x_q  [RAYS];
   logic [5:0]      slot_corner_y_q  [RAYS];
   logic            slot_outside_q   [RAYS];
+  logic [1:0]      slot_reach_q     [RAYS];
   logic            slot_eye_q       [RAYS];
   logic [10:0]     slot_column_q    [RAYS];
   logic [23:0]     slot_slope_even_q[RAYS];
@@ -123,6 +125,10 @@ module march_loop #(
   logic [RAYS-1:0] write_launch;
   logic [RAYS-1:0] write_update;
   logic [15:0]     start_depth;
+  logic [15:0]     launch_dx_size;
+  logic [15:0]     launch_dy_size;
+  logic [15:0]     launch_size;
+  logic [1:0]      launch_reach;
 
   // ==========================================================================
   // Issue
@@ -201,6 +207,7 @@ module march_loop #(
   assign e0_half          = {slot_corner_x_q[e0_index][1],
                              slot_corner_x_q[e0_index][1] ^ slot_corner_x_q[e0_index][0]};
   assign e0_block         = {slot_corner_y_q[e0_index][5:3], slot_corner_x_q[e0_index][5:3]};
+  assign e0_long_exponent = 3'd5 + {1'b0, slot_reach_q[e0_index]};
 
   // ==========================================================================
   // E5 position, depth and end
@@ -277,6 +284,18 @@ module march_loop #(
   assign launch_take = ~stall & (refill | free_launch);
   assign start_depth = 16'd1 << cfg_range_start_shift;
 
+  // Long step reach
+  // A step past the block maximum may move at most 7 posts along an axis,
+  // so the dilated map still bounds every footprint that it passes. The
+  // reach selects 8, 4 or 2 posts of depth for directions up to 7/8, 7/4
+  // and 2 posts per post of depth. -32768 has no positive magnitude in 16
+  // bits and takes the shortest reach through the wrapped value.
+  assign launch_dx_size = launch_dx[15] ? 16'(-launch_dx) : launch_dx;
+  assign launch_dy_size = launch_dy[15] ? 16'(-launch_dy) : launch_dy;
+  assign launch_size    = (launch_dx_size > launch_dy_size) ? launch_dx_size : launch_dy_size;
+  assign launch_reach   = (launch_size[15] || launch_size > 16'd28672) ? 2'd0 :
+                          (launch_size > 16'd14336)                    ? 2'd1 : 2'd2;
+
   always_comb begin
     for (int s = 0; s < RAYS; s++) begin
       write_launch[s] = (refill & (e5_slot == 4'(s))) | (free_launch & (free_slot == 4'(s)));
@@ -297,6 +316,7 @@ module march_loop #(
           slot_corner_x_q[s] <= launch_corner_x;
           slot_corner_y_q[s] <= launch_corner_y;
           slot_outside_q[s]  <= launch_outside;
+          slot_reach_q[s]    <= launch_reach;
           slot_eye_q[s]      <= launch_eye;
           slot_column_q[s]   <= launch_column;
         end else if (write_update[s]) begin

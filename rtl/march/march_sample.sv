@@ -20,6 +20,7 @@ module march_sample (
   input  logic [1:0]   e0_corner_parity,
   input  logic [1:0]   e0_half,
   input  logic [5:0]   e0_block,
+  input  logic [2:0]   e0_long_exponent,
   // banks and block map
   input  logic [127:0] bank_rdata,
   output logic [5:0]   e1_block,
@@ -46,6 +47,7 @@ module march_sample (
   logic [1:0]          e1_corner_parity;
   logic                e1_half       [4];
   logic [6:0]          e1_weight_bank[4];
+  logic [2:0]          e1_long_exponent;
   logic [127:0]        e1_rdata;
 
   logic                e2_valid;
@@ -58,6 +60,7 @@ module march_sample (
   logic [6:0]          e2_weight_row_even;
   logic [6:0]          e2_weight_row_odd;
   logic [15:0]         e2_block_max;
+  logic [2:0]          e2_long_exponent;
   logic signed [31:0]  e2_product_low;
   logic signed [31:0]  e2_product_high;
   logic [21:0]         e2_row_even;
@@ -73,6 +76,7 @@ module march_sample (
   logic                e3_first;
   logic                e3_parity;
   logic [15:0]         e3_block_max;
+  logic [2:0]          e3_long_exponent;
   logic signed [28:0]  e3_ray;
   logic signed [28:0]  e3_far;
   logic [27:0]         e3_height_even;
@@ -116,6 +120,7 @@ module march_sample (
       e1_weight_y      <= e0_weight_y;
       e1_corner_parity <= e0_corner_parity;
       e1_block         <= e0_block;
+      e1_long_exponent <= e0_long_exponent;
       for (int b = 0; b < 4; b++) begin
         e1_half[b]        <= e0_half[b % 2];
         e1_weight_bank[b] <= ((b % 2) == int'(e0_corner_parity[0])) ? weight_x_low : weight_x_high;
@@ -150,6 +155,7 @@ module march_sample (
       e2_weight_row_even <= e1_corner_parity[1] ? weight_y_high : weight_y_low;
       e2_weight_row_odd  <= e1_corner_parity[1] ? weight_y_low  : weight_y_high;
       e2_block_max       <= block_max;
+      e2_long_exponent   <= e1_long_exponent;
       e2_product_low     <= $signed(e1_slope) * $signed({1'b0, e1_depth[7:0]});
       e2_product_high    <= $signed(e1_slope) * $signed({1'b0, e1_depth[15:8]});
       e2_row_even        <= 22'(row_term[0] + row_term[1]);
@@ -181,6 +187,7 @@ module march_sample (
       e3_first       <= e2_first;
       e3_parity      <= e2_parity;
       e3_block_max   <= e2_block_max;
+      e3_long_exponent <= e2_long_exponent;
       e3_ray         <= ray_sum[40:12];
       e3_far         <= far_sum[40:12];
       e3_height_even <= e2_row_even * e2_weight_row_even;
@@ -207,11 +214,11 @@ module march_sample (
   assign clear        = clear_sum[36:8];
   assign clear_scaled = clear[27:0] >> cfg_clear_shift;
 
-  // Above the block maximum the ray takes the longest step, else the
+  // Above the block maximum the ray takes its long step, else the
   // clearance over the sample sets the exponent.
   always_comb begin
     if (e3_far > $signed({9'd0, e3_block_max, 4'd0})) begin
-      exponent = 3'd7;
+      exponent = e3_long_exponent;
     end else if (clear <= 0) begin
       exponent = 3'd0;
     end else if (clear_scaled[27:6] != 22'd0) begin

@@ -62,6 +62,7 @@ module loop_harness (
   logic [1:0]   e0_corner_parity;
   logic [1:0]   e0_half;
   logic [5:0]   e0_block;
+  logic [2:0]   e0_long_exponent;
   logic [5:0]   e1_block;
   logic         e4_valid;
   logic [3:0]   e4_slot;
