@@ -62,6 +62,8 @@ module orkney (
   logic clk_lite;
   logic lite_edge;
   logic core_rst_n;
+  logic status_rst_n;
+  logic pose_clear;
   logic lite_ready;
   logic registers_rst_n;
   logic port_rst_n;
@@ -75,6 +77,8 @@ module orkney (
     .clk_lite        (clk_lite),
     .lite_edge       (lite_edge),
     .core_rst_n      (core_rst_n),
+    .status_rst_n    (status_rst_n),
+    .pose_clear      (pose_clear),
     .lite_ready      (lite_ready),
     .registers_rst_n (registers_rst_n),
     .port_rst_n      (port_rst_n)
@@ -173,6 +177,8 @@ module orkney (
   orkney_view u_view (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .status_rst_n      (status_rst_n),
+    .pose_clear        (pose_clear),
     .pose_data         (pose_data),
     .pose_valid        (pose_valid),
     .pose_ready        (pose_ready),
@@ -236,6 +242,7 @@ module orkney (
   orkney_fetch u_fetch (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .status_rst_n  (status_rst_n),
     .frame_start   (frame_start),
     .terrain_base  (terrain_base),
     .terrain_pitch (terrain_pitch),
@@ -438,6 +445,7 @@ module orkney (
   orkney_pixels u_pixels (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .status_rst_n  (status_rst_n),
     .march_start   (march_start),
     .lite_edge     (lite_edge),
     .px_valid      (px_valid[4]),

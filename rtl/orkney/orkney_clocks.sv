@@ -11,6 +11,8 @@ module orkney_clocks (
   output logic clk_lite,
   output logic lite_edge,
   output logic core_rst_n,
+  output logic status_rst_n,
+  output logic pose_clear,
   output logic lite_ready,
   output logic registers_rst_n,
   output logic port_rst_n
@@ -62,6 +64,33 @@ module orkney_clocks (
     .test_mode (test_mode),
     .rst_n_out (core_rst_n)
   );
+
+  // ==========================================================================
+  // Status reset
+  // ==========================================================================
+
+  logic core_sync;
+  logic both_sync;
+
+  // The flops that the register domain reads take a copy of rst_n whose
+  // assertion is synchronized too, so they change only at clk edges. The
+  // last pose clears only while both resets are asserted.
+  sync_2ff #(.RESET_VALUE(1'b0)) u_status_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (core_sync)
+  );
+
+  sync_2ff #(.RESET_VALUE(1'b0)) u_pose_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n | lite_rst_n),
+    .q     (both_sync)
+  );
+
+  assign status_rst_n = test_mode ? rst_n : core_sync;
+  assign pose_clear   = ~both_sync;
 
   // ==========================================================================
   // Register domain reset

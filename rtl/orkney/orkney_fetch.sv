@@ -5,6 +5,7 @@
 module orkney_fetch (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         status_rst_n,
   input  logic         frame_start,
   input  logic [27:0]  terrain_base,
   input  logic [11:0]  terrain_pitch,
@@ -184,17 +185,24 @@ module orkney_fetch (
       beat_q         <= '0;
       low_pending_q  <= 1'b0;
       high_pending_q <= 1'b0;
-      error_q        <= 1'b0;
-      error_held_q   <= 1'b0;
     end else begin
       rready_q       <= ~rready_q & length_valid;
       low_pending_q  <= read_handshake;
       high_pending_q <= low_pending_q;
-      error_q        <= read_handshake & (m_axi_rresp != 2'b00 || m_axi_rlast != expected_last);
-      error_held_q   <= error_q;
       if (read_handshake) begin
         beat_q <= expected_last ? 3'd0 : beat_q + 3'd1;
       end
+    end
+  end
+
+  // Read by the register domain, so cleared only at clk edges
+  always_ff @(posedge clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
+      error_q      <= 1'b0;
+      error_held_q <= 1'b0;
+    end else begin
+      error_q      <= read_handshake & (m_axi_rresp != 2'b00 || m_axi_rlast != expected_last);
+      error_held_q <= error_q;
     end
   end
 

@@ -5,6 +5,7 @@
 module orkney_pixels (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        status_rst_n,
   input  logic        march_start,
   input  logic        lite_edge,
 
@@ -303,8 +304,18 @@ module orkney_pixels (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      token_seen_q   <= 1'b0;
-      beats_done_q   <= 1'b0;
+      token_seen_q <= 1'b0;
+      beats_done_q <= 1'b0;
+    end else begin
+      token_seen_q <= (token_seen_q | token_taken_q) & ~frame_end;
+      beats_done_q <= (beats_done_q | last_taken_q) & ~frame_end;
+    end
+  end
+
+  // The register domain reads frame_done and the results, so they and the
+  // counts behind them are cleared only at clk edges
+  always_ff @(posedge clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
       counting_q     <= 1'b0;
       cycles_q       <= '0;
       carry_q        <= 1'b0;
@@ -315,10 +326,8 @@ module orkney_pixels (
       step_count_q   <= '0;
       march_cycles_q <= '0;
     end else begin
-      token_seen_q <= (token_seen_q | token_taken_q) & ~frame_end;
-      beats_done_q <= (beats_done_q | last_taken_q) & ~frame_end;
-      done_q       <= frame_end;
-      done_held_q  <= done_q;
+      done_q      <= frame_end;
+      done_held_q <= done_q;
 
       if (march_start) begin
         counting_q <= 1'b1;

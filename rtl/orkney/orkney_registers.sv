@@ -182,6 +182,7 @@ module orkney_registers (
   logic        write_valid;
   logic [31:0] write_mask;
   logic [1:0]  irq_clear;
+  logic [1:0]  irq_landed_q;
 
   assign write_valid = write_fire & write_aligned;
 
@@ -191,13 +192,18 @@ module orkney_registers (
     end
   end
 
-  assign irq_clear = (write_valid && write_index == INDEX_IRQ_STATUS && w_strb_q[0]) ? w_data_q[1:0] : 2'b00;
+  // A clear takes effect one edge after the edge that took the write. An
+  // event that landed at that earlier edge was not returned to a read taken
+  // with the write, so the clear spares it.
+  assign irq_clear = (write_valid && write_index == INDEX_IRQ_STATUS && w_strb_q[0]) ?
+                     (w_data_q[1:0] & ~irq_landed_q) : 2'b00;
 
   always_ff @(posedge clk_lite or negedge registers_rst_n) begin
     if (!registers_rst_n) begin
       ctrl_q              <= '0;
       repeat_q            <= 1'b0;
       irq_status_q        <= '0;
+      irq_landed_q        <= '0;
       frame_count_q       <= '0;
       terrain_base_q      <= '0;
       terrain_pitch_q     <= 12'h200;
@@ -213,6 +219,7 @@ module orkney_registers (
     end else begin
       repeat_q      <= write_valid && write_index == INDEX_CMD && w_strb_q[0] && w_data_q[0];
       irq_status_q  <= (irq_status_q & ~irq_clear) | {axi_error, frame_done};
+      irq_landed_q  <= {axi_error, frame_done};
       // The count increments on its own value, frame_done only enabling
       // the load: frame_done comes from the east region, and as the adder's
       // carry-in it rippled through all 32 bits after crossing the strip

@@ -5,6 +5,8 @@
 module orkney_view (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        status_rst_n,
+  input  logic        pose_clear,
 
   input  logic [95:0] pose_data,
   input  logic        pose_valid,
@@ -61,15 +63,22 @@ module orkney_view (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_active_q <= 1'b0;
-      pose_hold_q   <= '0;
-      pose_held_q   <= 1'b0;
-      repeat_held_q <= 1'b0;
       repeat_seen_q <= 1'b0;
-      busy_q        <= 1'b0;
     end else begin
       core_active_q <= 1'b1;
       repeat_seen_q <= repeat_command;
+    end
+  end
 
+  // STATUS sources, and the pose that a frame start in the two cycles before
+  // they clear can still copy
+  always_ff @(posedge clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
+      pose_hold_q   <= '0;
+      pose_held_q   <= 1'b0;
+      repeat_held_q <= 1'b0;
+      busy_q        <= 1'b0;
+    end else begin
       if (pose_valid && pose_ready) begin
         pose_hold_q <= pose_data;
         pose_held_q <= 1'b1;
@@ -114,9 +123,17 @@ module orkney_view (
   // Zero and values over 1,024 mean 1,024
   assign step_limit_mapped = (step_limit == 11'd0 || step_limit > 11'd1024) ? 11'd1024 : step_limit;
 
+  // The last pose stays through rst_n alone, for CMD.REPEAT
+  always_ff @(posedge clk) begin
+    if (pose_clear) begin
+      frame_pose_q <= '0;
+    end else if (frame_start && pose_held_q) begin
+      frame_pose_q <= pose_hold_q;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_pose_q        <= '0;
       focal_q             <= '0;
       inverse_focal_q     <= '0;
       pitch_gain_q        <= '0;
@@ -127,9 +144,6 @@ module orkney_view (
       step_limit_q        <= '0;
       shade_q             <= '0;
     end else if (frame_start) begin
-      if (pose_held_q) begin
-        frame_pose_q <= pose_hold_q;
-      end
       focal_q             <= focal;
       inverse_focal_q     <= inverse_focal;
       pitch_gain_q        <= pitch_gain;
