@@ -664,7 +664,7 @@ both            8 ``clk`` cycles              as the longer one
 with the memory fabric, so that no read data of an old burst arrives after
 it. ``clk`` must run during either reset. ``clk_lite_out`` keeps running
 through either reset alone, stops low while both are asserted, and has its
-first rising edge at the fourth ``clk`` edge after the later release. No port
+first rising edge at the fourth ``clk`` edge after the first release. No port
 accepts a transfer while the logic behind it is in reset.
 
 7 Test

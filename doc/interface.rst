@@ -135,10 +135,11 @@ Port                 Dir    Width    Function
 ===================  =====  =======  =========================================================
 
 The slave takes a write when it has both the address and the data, and answers
-each write and each read before it takes the next of that kind. A write changes
-only the bytes whose strobe is high. A read and a
-write accepted in the same ``clk_lite`` cycle to one address return the old
-value to the read.
+each write and each read before it takes the next of that kind. A write takes
+effect at the ``clk_lite`` edge after the one that takes it, where its response
+is raised, and changes only the bytes whose strobe is high. A read and a write
+accepted in the same ``clk_lite`` cycle to one address return the old value to
+the read.
 
 4 Pose and frame timing
 =======================
@@ -196,8 +197,8 @@ CMD                 0       REPEAT              render one more frame with the l
 STATUS              0       BUSY                a frame is in progress
 STATUS              1       POSE_HELD           a pose waits for its frame
 STATUS              2       REPEAT_HELD         a repeat waits for its frame
-STATUS              27:16   POSE_ID             ``id`` of the last frame's pose
-IRQ_STATUS          0       FRAME_DONE          a frame's last beat has left
+STATUS              27:16   POSE_ID             ``id`` of the pose of the frame last started
+IRQ_STATUS          0       FRAME_DONE          a frame has ended
 IRQ_STATUS          1       AXI_ERROR           a read response was not OKAY, or RLAST was wrong
 FRAME_COUNT         31:0    COUNT               frames completed, wraps
 STEP_COUNT          31:0    STEPS               steps retired by all partitions in the last frame
@@ -207,12 +208,12 @@ TERRAIN_PITCH       15:4    PITCH               bytes between window rows
 FOCAL               15:0    F                   u16.8 rows per (hu per post)
 INV_FOCAL           15:0    G                   round(2^20 / F)
 PITCH_GAIN          15:0    GAIN                rows per unit of pitch, u0.16 scaled
-COLUMN_STEP         15:0    STEP                tan(half horizontal field) / 640, times 2^16
-EYE_OFFSET          15:0    OFFSET              half the eye separation, posts times 2^16
+COLUMN_STEP         15:0    STEP                u16 tan(half horizontal field) / 640, times 2^16
+EYE_OFFSET          15:0    OFFSET              u16 half the eye separation, posts times 2^16
 RANGE               3:0     START_SHIFT         first depth is ``2^START_SHIFT`` sixteenths of a post
 RANGE               31:16   LIMIT               depth limit in sixteenths of a post
 STEP_LIMIT          10:0    LIMIT               steps per ray, 1 to 1,024; 0 and values over 1,024 act as 1,024
-SHADE               7:0     BASE                shade offset
+SHADE               7:0     BASE                u8 shade offset
 SHADE               15:8    LIGHT_X             s8 light weight along x
 SHADE               23:16   LIGHT_Y             s8 light weight along y
 SHADE               27:24   FOG_SHIFT           depth fog shift
@@ -220,10 +221,12 @@ SHADE               31:28   CLEAR_SHIFT         clearance shift of the step rule
 ==================  ======  ==================  ====================================================
 
 ``irq`` is high while ``CTRL.IRQ_ENABLE`` is set and ``IRQ_STATUS`` is not 0.
-A write of 1 to an ``IRQ_STATUS`` bit clears it. A status event in the same
-cycle as its clear wins, so the bit stays set. ``CMD.REPEAT`` written while a
-repeat is already held is ignored. FRAME_COUNT, STEP_COUNT and MARCH_CYCLES
-update together when a frame ends.
+A write of 1 to an ``IRQ_STATUS`` bit clears it. A status event that lands at
+the ``clk_lite`` edge that takes the clear, or at the edge where the clear takes
+effect, wins, and the bit stays set. ``CMD.REPEAT`` written while a repeat is
+already held is ignored. Until the first pose after both resets, the last pose
+is all zero. FRAME_COUNT, STEP_COUNT and MARCH_CYCLES update together when a
+frame ends.
 
 6 Resets
 ========
@@ -253,27 +256,33 @@ register port is in reset.
 -------------------
 
 The frame in progress is abandoned, every queue and chain is emptied, a held pose
-is dropped, and the AXI4 read port returns to idle. The memory fabric shares this
-reset, so no read data of an old burst can arrive afterwards. The register
-domain keeps its values, ``clk_lite_out`` keeps running, and an AXI4-Lite
-transfer in progress completes. STEP_COUNT and MARCH_CYCLES are cleared. After
-release the core waits for a pose or a repeat command.
+or repeat is dropped, and the AXI4 read port returns to idle. A frame whose end
+the register domain has not yet counted is abandoned, even when its last beat
+has left, and neither FRAME_COUNT nor ``IRQ_STATUS.FRAME_DONE``
+records it. A ``CMD.REPEAT`` written while ``rst_n`` is asserted may be dropped.
+The memory fabric shares this reset, so no read data of an old burst can arrive
+afterwards. The register domain keeps its values, ``clk_lite_out`` keeps
+running, and an AXI4-Lite transfer in progress completes. STEP_COUNT and
+MARCH_CYCLES are cleared. After release the core waits for a pose or a repeat
+command.
 
 6.3 ``lite_rst_n`` alone
 ------------------------
 
-The AXI4-Lite handshake flops clear at once, and the configuration registers,
-IRQ_STATUS and FRAME_COUNT clear two ``clk`` cycles after the core has seen the
-synchronized reset. A frame in progress completes with the constants that it
-copied at its start, and its frame-done event is lost if the register domain is
-still in reset when it ends. A frame start waits until the register domain is
-out of reset, so no frame starts with cleared constants. ``clk_lite_out`` keeps
-running.
+The AXI4-Lite handshake flops clear at once, and a write not yet answered when
+``lite_rst_n`` is asserted is lost. The configuration registers, IRQ_STATUS and
+FRAME_COUNT clear two ``clk`` cycles after the core has seen the synchronized
+reset. STEP_COUNT and MARCH_CYCLES keep their values. A frame in progress
+completes with the constants that it copied at its start, and its frame-done
+event is lost if the register domain is still in reset when it ends. A frame
+start waits until the register domain is out of reset, so no frame starts with
+cleared constants. A held pose or repeat is kept and starts its frame once
+``CTRL.ENABLE`` is set again. ``clk_lite_out`` keeps running.
 
 6.4 Both
 --------
 
 With both resets asserted the divider also clears, and ``clk_lite_out`` stops
 low. The divider's release passes a 2-stage synchronizer on ``clk``, so the
-divider restarts at the third ``clk`` edge after the later release, and the
+divider restarts at the third ``clk`` edge after the first release, and the
 first rising edge of ``clk_lite_out`` is the fourth ``clk`` edge after it.

@@ -422,9 +422,11 @@ Kind    Name           Handling in a partition
 ======  =============  ==================================================================
 
 A partition whose ``chain_last`` input is high (``u_march3``) never forwards a
-descriptor and waits for room instead. The first config beat of a frame clears
-the post count. The config beats are listed in the next table, with the data
-field in bits 47 to 0 and the index in bits 63 to 60. Signed fields are
+descriptor and waits for room instead. A partition forwards the beats that it
+does not take in the order in which they came. The config beats of a frame form
+one run, in which they may come in any order, and the first beat of the run
+clears the post count. The config beats are listed in the next table, with the
+data field in bits 47 to 0 and the index in bits 63 to 60. Signed fields are
 sign-extended to bit 47, and bits 59 to 48 are 0.
 
 ======  ===================================================================
@@ -439,7 +441,7 @@ Index   Data
 6       ``Khe`` (u36)
 7       ``S0`` (s24)
 8       ``RANGE_START_SHIFT`` (4) in 3 to 0, ``RANGE_LIMIT`` (16) in 19 to 4, ``STEP_LIMIT`` (11, 1 to 1,024) in 30 to 20
-9       ``SHADE_BASE`` (8), ``LIGHT_X`` (8), ``LIGHT_Y`` (8), ``FOG_SHIFT`` (4), ``CLEAR_SHIFT`` (4), from bit 0
+9       ``SHADE_BASE`` (u8), ``LIGHT_X`` (s8), ``LIGHT_Y`` (s8), ``FOG_SHIFT`` (4), ``CLEAR_SHIFT`` (4), from bit 0
 ======  ===================================================================
 
 Post beat ``n`` (0 to 1,023) carries the posts ``x = 4 (n mod 16)`` to
@@ -471,7 +473,7 @@ Kind    Name              Data
 ------------------
 
 A frame starts when ``CTRL.ENABLE`` is set, a pose is held (or ``CMD.REPEAT``
-was written), the previous frame's last beat has left, and a ``clk`` copy of the
+was written), the previous frame has ended, and a ``clk`` copy of the
 register domain's synchronized reset state says that domain is out of reset.
 When a pose and a repeat are both held, the pose starts the next frame and the
 repeat then renders that pose once more. The top then proceeds as follows.
@@ -484,20 +486,21 @@ repeat then renders that pose once more. The top then proceeds as follows.
 #. The frame's cycle count runs from the ``clk`` edge that launches the first
    descriptor to the edge at which the top takes the end token from its
    receiver of ``u_march3``'s pixel chain.
-#. The frame ends when the 327,680th beat has been accepted with ``pix_tlast``
-   high. The frame count and ``IRQ_STATUS.FRAME_DONE`` then update.
+#. The frame ends once its 327,680th beat has been accepted with ``pix_tlast``
+   high and the top has taken the end token, in either order. The frame count
+   and ``IRQ_STATUS.FRAME_DONE`` then update.
 
 8.2 Terrain fetch
 -----------------
 
-Window row ``y`` starts at byte ``TERRAIN_BASE + y * TERRAIN_PITCH`` and holds
-128 bytes, eight beats of 16 bytes. Each row is one burst, split into two where
-it crosses a 4 KB boundary, because AXI4 forbids a burst that does. The second
-burst of a split row is issued only after the first has returned, so a row never
-has two bursts in flight. A burst is issued only when the staging FIFO has room
-for all its data, and at most four bursts are outstanding. The read data is
-written to the FIFO 64 bits per cycle, so ``m_axi_rready`` is high in every
-second cycle at most. A beat whose ``m_axi_rresp`` is not OKAY is used as it
+Window row ``y`` starts at byte ``(TERRAIN_BASE + y * TERRAIN_PITCH) mod 2^32``
+and holds 128 bytes, eight beats of 16 bytes. Each row is one burst, split into
+two where it crosses a 4 KB boundary, because AXI4 forbids a burst that does.
+The second burst of a split row is issued only after the first has returned, so
+a row never has two bursts in flight. A burst is issued only when the staging
+FIFO has room for all its data, and at most four bursts are outstanding. The
+read data is written to the FIFO 64 bits per cycle, so ``m_axi_rready`` is high
+in every second cycle at most. A beat whose ``m_axi_rresp`` is not OKAY is used as it
 came, and sets ``IRQ_STATUS.AXI_ERROR``.
 
 8.3 Staging FIFO and record queue
@@ -550,11 +553,12 @@ marks the frame's 327,680th beat, counted at the port.
 The item at the head of the chain receiver is registered twice before it is
 handled, because the receiver stands at the chain end, away from the stream
 output. The end token is taken from the receiver in the cycle it leaves it, and
-that edge ends the frame's cycle count.
+that edge ends the frame's cycle count and sets a flop that records the token.
 Beats leave through two output entries that are written in turn and read in
 turn. ``pix_tready`` arrives 3.4 ns into the cycle, so it moves only the read
 side: the entry select, the entry count and a flop that records the frame's
-last beat taken, from which the frame end follows a cycle later.
+last beat taken. The frame end follows a cycle after both flops are set, in
+either order.
 
 9 Resets
 ========
