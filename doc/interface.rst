@@ -263,8 +263,11 @@ records it. A ``CMD.REPEAT`` written while ``rst_n`` is asserted may be dropped.
 The memory fabric shares this reset, so no read data of an old burst can arrive
 afterwards. The register domain keeps its values, ``clk_lite_out`` keeps
 running, and an AXI4-Lite transfer in progress completes. STEP_COUNT and
-MARCH_CYCLES are cleared. After release the core waits for a pose or a repeat
-command.
+MARCH_CYCLES are cleared. The STATUS bits, STEP_COUNT, MARCH_CYCLES and the
+events behind IRQ_STATUS change only at ``clk`` edges, and clear at the second
+or third ``clk`` edge after ``rst_n`` is asserted. A frame can still start in
+that interval, and its pose is then the last pose. After release the core waits
+for a pose or a repeat command.
 
 6.3 ``lite_rst_n`` alone
 ------------------------

@@ -575,6 +575,14 @@ frame constants first, and the register block is cleared two cycles later, so a
 register reset at frame start cannot give the frame a mixture of old and cleared
 constants. The AXI4-Lite handshake flops are cleared at once.
 
+``rst_n`` clears the core at the pin and is released through a 2-stage
+synchronizer. The core flops that the register domain reads (the STATUS bits,
+the frame-done and AXI4 error events, and the frame counts behind STEP_COUNT
+and MARCH_CYCLES) take a second copy of ``rst_n`` whose assertion passes a
+2-stage synchronizer too, so they change only at ``clk`` edges. The frame's pose
+(the last pose of ``CMD.REPEAT`` and ``STATUS.POSE_ID``) has no asynchronous reset
+and clears only while both resets are asserted.
+
 Core events for the register domain (frame done, AXI4 error) are held for two
 ``clk`` cycles, so ``clk_lite`` samples each exactly once. A command from the
 register domain lasts two ``clk`` cycles and is taken once by an edge detector in

@@ -100,7 +100,7 @@ reason = "with test_mode high every internal reset follows its pin, so shifting 
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n"]
-reason = "asserted asynchronously, released through a two-stage synchronizer on clk"
+reason = "asserted asynchronously in the core and released through a two-stage synchronizer on clk; the flops that the register domain reads take a copy whose assertion also passes a two-stage synchronizer, and the last pose clears through one while both resets are asserted"
 
 [[crossing]]
 scheme = "reset"
