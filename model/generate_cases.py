@@ -298,13 +298,18 @@ def wall_case():
     # Column 11 of eye 0 meets the wall at x = 56 where its surface projects
     # to row 314, after passing block 5 whose dilated maximum is the plain's
     terrain, pose, registers = wall_scene(37)
-    return Case("wall_reach", terrain, pose, registers, check_wall)
+    cases = [Case("wall_reach", terrain, pose, registers, check_wall)]
+
+    # Directions up to 2 posts per post of depth take every long exponent
+    terrain, pose, registers = wall_scene(177)
+    cases.append(Case("wall_wide", terrain, pose, registers, check_wall_wide))
+    return cases
 
 
 def all_cases():
     return ([workload_case()] + terrain_cases() + terrain_a_variants()
             + [last_longest_case(), boundary_case(), window_corner_case(),
-               south_edge_case(), wall_case()])
+               south_edge_case()] + wall_case())
 
 
 # ----------------------------------------------------------------- checks ----
@@ -377,6 +382,11 @@ def check_wall(frame, case):
     assert frame.horizon[11] == 314, "eye 0 column 11 misses the wall"
     assert frame.exponents[6] > 0 and frame.exponents[7] > 0, \
         "a long step length is not used"
+
+
+def check_wall_wide(frame, case):
+    assert (frame.exponents[5:8] > 0).all(), "a long step length is not used"
+    assert frame.horizon[3] > 0, "eye 0 column 3 shows no terrain"
 
 
 def config_fields(index, word):

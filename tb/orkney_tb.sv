@@ -1130,9 +1130,9 @@ module orkney_tb;
   endtask
 
   // Long steps past the block maximum across walls of tall posts, in
-  // directions of up to 1.06 posts per post of depth
+  // directions of up to 1.06 and then 2 posts per post of depth
   task automatic test_wall_reach();
-    watchdog_cycles = 500_000;
+    watchdog_cycles = 800_000;
     power_up();
     load_case(0, "wall_reach");
     program_case(0);
@@ -1141,6 +1141,13 @@ module orkney_tb;
     offer_pose(0);
     wait_frames(1);
     finish_frame_checks(0, 1'b0, 1'b1);
+
+    load_case(1, "wall_wide");
+    program_case(1);
+    expect_frame(1, next_phase());
+    offer_pose(1);
+    wait_frames(2);
+    finish_frame_checks(1, 1'b0, 1'b1);
   endtask
 
 endmodule
