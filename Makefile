@@ -282,16 +282,17 @@ ci:
 # ============================================================================
 STA := sta -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: layout checks scan-shift reset-xprop clock-report flat-timing hold-share utilization layers \
-        antenna-check
+.PHONY: layout checks scan-shift reset-xprop status-resets clock-report flat-timing hold-share utilization \
+        layers antenna-check
 layout:
 	$(MAKE) --no-print-directory finish-march finish-orkney MARCH_VIEWS_STAGE=6_final
 
 # Every check runs and prints its verdict whatever the others give, and
-# the target fails if any of them fails. The checks read the finished
-# layout as it stands and have no prerequisite, so that a failing one
-# cannot stop the rest.
-CHECKS := scan-shift reset-xprop clock-report flat-timing hold-share utilization layers antenna-check
+# the target fails if any of them fails. The checks read the RTL or the
+# finished layout as they stand and have no prerequisite, so that a
+# failing one cannot stop the rest.
+CHECKS := scan-shift reset-xprop status-resets clock-report flat-timing hold-share utilization layers \
+          antenna-check
 
 checks:
 	@failed=""; \
@@ -309,6 +310,12 @@ scan-shift:
 
 reset-xprop:
 	STAGE=6_final scripts/reset_xprop.sh
+
+# Core flops that clk_lite samples, and the assertion of their resets
+status-resets:
+	mkdir -p $(BUILD)/checks && \
+	  CHECKS_DIR=$(BUILD)/checks yosys -q -l $(BUILD)/checks/status_resets.log -c scripts/status_resets.tcl && \
+	  python3 scripts/status_resets.py $(BUILD)/checks/status_resets.json
 
 clock-report:
 	TOP_RESULTS=$(call results,orkney) MARCH_RESULTS=$(call results,march) NUM_CORES=$(NUM_CORES) \

@@ -43,6 +43,7 @@ signoff run signoff/orkney.toml --only $checks --out build/signoff_ci/orkney >"$
 orkney_bench=$!
 
 step cases           make cases
+step status-resets   make status-resets
 
 # --------------------------------------------------- march through placement ----
 step place-march      make place-march NUM_CORES="$cores"

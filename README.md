@@ -131,7 +131,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-check and case check, the testbench at
+It runs the reference model's self-check and case check, the status reset
+check of the RTL (`make status-resets`), the testbench at
 both levels (`signoff run --only lock,design,bench,coverage,mutants`), the partition's flow
 through global placement with the flow check (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies),
@@ -142,7 +143,7 @@ HOME, it passed 8 of 8 parts in 14.7 minutes, and of commit 6480eaa in
 15.6 minutes. Other targets: `make cases`, `make bench`, `make synth`,
 `make place`, `make cts`, `make route`, `make finish`, `make early`,
 `make check-floorplan`, `make checks` (the project's own sign-off scripts:
-scan shift, four-state reset, tap report, flat timing, hold-buffer share,
+scan shift, four-state reset, status resets, tap report, flat timing, hold-buffer share,
 utilization and channels, top layers and the strict antenna check of the
 merged top GDS, each run and reported whatever another gives),
 `make mutant-proofs` (the SymbiYosys proofs that the mutants the bench
