@@ -558,12 +558,12 @@ module orkney_tb;
   endfunction
 
   task automatic check_frame(int index, bit axi_error, bit idle_after, output logic [31:0] steps,
-                             output logic [31:0] cycles);
+                             output logic [31:0] cycles, input bit frame_done = 1'b1);
     longint span;
 
     wait_cycles(SETTLE);
     reg_check(FRAME_COUNT, model_frame_count, 32'hFFFF_FFFF, "FRAME_COUNT after a frame");
-    reg_check(IRQ_STATUS, {30'd0, axi_error, 1'b1}, 32'hFFFF_FFFF, "IRQ_STATUS after a frame");
+    reg_check(IRQ_STATUS, {30'd0, axi_error, frame_done}, 32'hFFFF_FFFF, "IRQ_STATUS after a frame");
     reg_read(STEP_COUNT, steps);
     if (steps != case_summary[index][0])
       fail($sformatf("case %s: STEP_COUNT %0d, expected %0d", case_name[index], steps, case_summary[index][0]));
@@ -583,11 +583,11 @@ module orkney_tb;
     reg_check(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing");
   endtask
 
-  task automatic finish_frame_checks(int index, bit axi_error, bit idle_after);
+  task automatic finish_frame_checks(int index, bit axi_error, bit idle_after, bit frame_done = 1'b1);
     logic [31:0] steps;
     logic [31:0] cycles;
 
-    check_frame(index, axi_error, idle_after, steps, cycles);
+    check_frame(index, axi_error, idle_after, steps, cycles, frame_done);
     frame_begin_cycle = u_pixel.frame_done_cycle;
   endtask
 
@@ -609,6 +609,150 @@ module orkney_tb;
       if (core_values || !(i * 4 == STATUS || i * 4 == STEP_COUNT || i * 4 == MARCH_CYCLES))
         reg_check(8'(i * 4), RESET_VALUE[i], 32'hFFFF_FFFF, what);
     end
+  endtask
+
+  // ==========================================================================
+  // Status events at their clear
+  // ==========================================================================
+
+  // Called at a control point, from the clk_lite phase of the edge just passed
+  function automatic bit lite_edge_at(longint clk_edge);
+    return (lite_rise_time == clk_rise_time) ^ (((clk_edge - cycle) & 1) != 0);
+  endfunction
+
+  function automatic string signed_text(int value);
+    if (value > 0)
+      return $sformatf("+%0d", value);
+    return $sformatf("%0d", value);
+  endfunction
+
+  // The last beat is held and then taken at a clk edge of the given clk_lite
+  // phase, so FRAME_DONE lands at a known clk_lite edge, the first one three
+  // clk edges or more later. Offsets are counted in clk_lite edges from there.
+  task automatic frame_done_at_clear(int offset, bit lite_at_last_beat);
+    longint      last_edge;
+    longint      landing;
+    longint      clear_edge;
+    logic [31:0] returned;
+    logic [31:0] data;
+    bit          kept;
+
+    u_pixel.last_held = 1'b1;
+    while (!(pix_tvalid && pix_tlast))
+      @(posedge control_strobe);
+
+    // Edges planned from the current phase
+    last_edge = cycle + 4;
+    if (lite_edge_at(last_edge) != lite_at_last_beat)
+      last_edge++;
+    landing    = lite_edge_at(last_edge + 3) ? last_edge + 3 : last_edge + 4;
+    clear_edge = landing + 2 * offset;
+    while (cycle < last_edge || cycle < clear_edge) begin
+      if (cycle == last_edge - 1)
+        u_pixel.last_held = 1'b0;
+      if (cycle == clear_edge - 1)
+        u_lite.post_read_write(IRQ_STATUS, 32'h0000_0001, 4'b0001);
+      @(posedge control_strobe);
+    end
+    while (!u_lite.read_complete || !u_lite.write_complete)
+      @(posedge control_strobe);
+
+    kept     = (offset <= 0);
+    returned = u_lite.read_result;
+    if (u_pixel.frame_done_cycle != last_edge)
+      fail($sformatf("last beat taken at clk edge %0d, expected %0d", u_pixel.frame_done_cycle, last_edge));
+    if (u_lite.read_taken_cycle != clear_edge || u_lite.write_taken_cycle != clear_edge)
+      fail($sformatf("read and clear of IRQ_STATUS taken at clk edges %0d and %0d, expected both at %0d",
+                     u_lite.read_taken_cycle, u_lite.write_taken_cycle, clear_edge));
+    if (u_lite.read_response != OKAY || u_lite.write_response != OKAY)
+      fail($sformatf("read and clear of IRQ_STATUS answered %02b and %02b, expected OKAY",
+                     u_lite.read_response, u_lite.write_response));
+    if (returned[0] != !kept)
+      fail($sformatf("IRQ_STATUS read with its clear at clk_lite edge %s from FRAME_DONE returns %h, expected FRAME_DONE %0d",
+                     signed_text(offset), returned, !kept));
+    model_status[0] = kept;
+
+    // The bit some time after the clear
+    wait_cycles(SETTLE);
+    reg_read(IRQ_STATUS, data);
+    if (data[0] != kept)
+      fail($sformatf("FRAME_DONE reads %0d after a clear at clk_lite edge %s from the event, expected %0d",
+                     data[0], signed_text(offset), kept));
+    if (kept && model_irq_enable && !irq)
+      fail("irq low with FRAME_DONE and IRQ_ENABLE set");
+    reg_check(FRAME_COUNT, model_frame_count, 32'hFFFF_FFFF, "FRAME_COUNT after a clear of FRAME_DONE");
+    $display("FRAME_DONE: last beat at clk edge %0d, clear at clk_lite edge %s, read %h, then %h",
+             last_edge, signed_text(offset), returned, data);
+  endtask
+
+  // The design takes an R beat when it can, so the offset of each trial is
+  // found afterwards from the edge that took the SLVERR beat. AXI_ERROR lands
+  // at the first clk_lite edge after it.
+  task automatic axi_error_at_clear();
+    bit reached [-2:4];
+
+    foreach (reached[i])
+      reached[i] = 1'b0;
+    u_store.paused = 1'b1;
+    while (u_store.bursts_open() == 0)
+      @(posedge control_strobe);
+
+    for (int delay = 0; delay < 8; delay++) begin
+      int          events;
+      longint      landing;
+      longint      clear_edge;
+      int          offset;
+      logic [31:0] returned;
+      logic [31:0] data;
+      bit          kept;
+
+      // One SLVERR beat, the read and clear delay clk later
+      events = u_store.error_events;
+      u_store.slverr_next = 1'b1;
+      u_store.paused      = 1'b0;
+      for (int step = 0; step < 8; step++) begin
+        if (step == 1)
+          u_store.paused = 1'b1;
+        if (step == delay)
+          u_lite.post_read_write(IRQ_STATUS, 32'h0000_0003, 4'hF);
+        wait_cycles(1);
+      end
+      while (!u_lite.read_complete || !u_lite.write_complete || u_store.error_events == events)
+        @(posedge control_strobe);
+
+      landing    = lite_edge_at(u_store.error_cycle + 1) ? u_store.error_cycle + 1 : u_store.error_cycle + 2;
+      clear_edge = u_lite.read_taken_cycle;
+      offset     = int'(clear_edge - landing) / 2;
+      kept       = (offset <= 0);
+      returned   = u_lite.read_result;
+      if (u_lite.write_taken_cycle != clear_edge)
+        fail($sformatf("read and clear of IRQ_STATUS taken at clk edges %0d and %0d, expected one edge",
+                       clear_edge, u_lite.write_taken_cycle));
+      if (u_lite.read_response != OKAY || u_lite.write_response != OKAY)
+        fail($sformatf("read and clear of IRQ_STATUS answered %02b and %02b, expected OKAY",
+                       u_lite.read_response, u_lite.write_response));
+      if (returned[1] != !kept)
+        fail($sformatf("IRQ_STATUS read with its clear at clk_lite edge %s from AXI_ERROR returns %h, expected AXI_ERROR %0d",
+                       signed_text(offset), returned, !kept));
+      model_status = {kept, 1'b0};
+
+      wait_cycles(SETTLE);
+      reg_read(IRQ_STATUS, data);
+      if (data[1] != kept)
+        fail($sformatf("AXI_ERROR reads %0d after a clear at clk_lite edge %s from the event, expected %0d",
+                       data[1], signed_text(offset), kept));
+      $display("AXI_ERROR: beat at clk edge %0d, clear at clk_lite edge %s, read %h, then %h",
+               u_store.error_cycle, signed_text(offset), returned, data);
+      if (kept)
+        reg_write(IRQ_STATUS, 32'h0000_0002);
+      if (offset >= -2 && offset <= 4)
+        reached[offset] = 1'b1;
+    end
+
+    if (!reached[-1] || !reached[0] || !reached[1])
+      fail($sformatf("clears of AXI_ERROR at offsets -1, 0 and +1 reached as %0d%0d%0d, expected 111",
+                     reached[-1], reached[0], reached[1]));
+    u_store.paused = 1'b0;
   endtask
 
   // ==========================================================================
@@ -747,10 +891,12 @@ module orkney_tb;
   endtask
 
   // Step limits of 1 and 2, the second frame by CMD.REPEAT, then rst_n alone
+  // and a repeat of the last pose, with FRAME_DONE cleared as it lands
   task automatic test_short_rays();
     logic [31:0] base;
+    longint      released;
 
-    watchdog_cycles = 800_000;
+    watchdog_cycles = 1_200_000;
     power_up();
     load_case(0, "step_one");
     load_case(1, "step_two");
@@ -758,18 +904,18 @@ module orkney_tb;
       fail("case step_two does not share the pose and window of step_one, so a repeat cannot render it");
 
     program_case(0);
-    expect_frame(0, next_phase());
+    expect_frame(0, -1);
     frame_begin_cycle = cycle;
     offer_pose(0);
 
     // Registers for frame 2 written during frame 1, the repeat written twice
     wait_beats(1000);
     program_case(1);
-    expect_frame(1, next_phase());
+    expect_frame(1, -1);
     reg_write(CMD, 32'h1);
     reg_check(STATUS, 32'h0000_0005, 32'h0000_0007, "STATUS with a repeat held");
     reg_write(CMD, 32'h1);
-    wait_frames(1);
+    frame_done_at_clear(0, seed % 2);
     finish_frame_checks(0, 1'b0, 1'b0);
 
     // One missing RLAST in frame 2
@@ -777,7 +923,7 @@ module orkney_tb;
     u_store.rlast_fault_after = u_store.bursts_taken + 33;
     wait_beats(3000);
     reg_check(STATUS, 32'h0000_0001, 32'h0000_0007, "STATUS once the repeat is taken");
-    wait_frames(2);
+    frame_done_at_clear(-1, (seed + 1) % 2);
     finish_frame_checks(1, 1'b1, 1'b1);
     check_quiet(3000);
 
@@ -786,34 +932,58 @@ module orkney_tb;
     u_lite.post_read(TERRAIN_BASE);
     wait_cycles(1);
     pulse_core_reset(4);
+    released = cycle;
     while (!u_lite.read_complete)
       @(posedge control_strobe);
     if (u_lite.read_response != OKAY || u_lite.read_result != base)
       fail("register read across rst_n did not complete");
-    wait_cycles(8);
+    reg_check(STATUS, {4'd0, case_pose[1][95:84], 16'd0}, 32'hFFFF_FFFF, "STATUS after rst_n");
+
+    // The last pose again, by a repeat 20 cycles after the release
+    expect_frame(1, -1);
+    while (cycle < released + 20)
+      @(posedge control_strobe);
+    frame_begin_cycle = cycle;
+    reg_write(CMD, 32'h1);
     reg_check(STEP_COUNT, 32'h0, 32'hFFFF_FFFF, "STEP_COUNT after rst_n");
     reg_check(MARCH_CYCLES, 32'h0, 32'hFFFF_FFFF, "MARCH_CYCLES after rst_n");
     reg_check(FRAME_COUNT, 32'd2, 32'hFFFF_FFFF, "FRAME_COUNT after rst_n");
     reg_check(CTRL, 32'h3, 32'hFFFF_FFFF, "CTRL after rst_n");
-    reg_check(STATUS, 32'h0, 32'h0000_0007, "STATUS after rst_n");
+    reg_check(STATUS, {4'd0, case_pose[1][95:84], 16'd1}, 32'h0FFF_0007, "STATUS in a repeat after rst_n");
+    frame_done_at_clear(1, seed % 2);
+    finish_frame_checks(1, 1'b0, 1'b1, 1'b0);
     check_quiet(1000);
+
+    // Both resets at the minimum length clear the last pose
+    rst_n      = 1'b0;
+    lite_rst_n = 1'b0;
+    u_pose.cancel();
+    clear_lite_model();
+    wait_cycles(8);
+    rst_n      = 1'b1;
+    lite_rst_n = 1'b1;
+    reg_check(STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after both resets");
   endtask
 
-  // Error responses on some read beats, random latency
+  // Error responses at their clear, then on random read beats with random
+  // latency
   task automatic test_axi_error();
     watchdog_cycles = 450_000;
-    u_store.random_timing  = 1'b1;
-    u_store.slverr_left    = 6;
-    u_store.slverr_percent = 3;
     power_up();
     load_case(0, "terrain_c");
     program_case(0);
-    expect_frame(0, next_phase());
+    expect_frame(0, -1);
     frame_begin_cycle = cycle;
+    u_store.paused = 1'b1;
     offer_pose(0);
-    wait_frames(1);
-    if (u_store.error_events == 0)
-      fail("no error response was given");
+    axi_error_at_clear();
+
+    u_store.random_timing  = 1'b1;
+    u_store.slverr_left    = 6;
+    u_store.slverr_percent = 3;
+    frame_done_at_clear(0, seed % 2);
+    if (u_store.slverr_left == 6)
+      fail("no random error response was given");
     wait_cycles(SETTLE);
 
     // AXI_ERROR and FRAME_DONE cleared one at a time

@@ -41,6 +41,7 @@ module orkney_tb_lite (
   bit          write_aborted;
   logic [1:0]  write_response;
   longint      write_taken_edge;
+  longint      write_taken_cycle;
 
   bit          read_request;
   logic [7:0]  read_address;
@@ -49,6 +50,7 @@ module orkney_tb_lite (
   logic [31:0] read_result;
   logic [1:0]  read_response;
   longint      read_taken_edge;
+  longint      read_taken_cycle;
 
   bit          random_ready;
 
@@ -56,6 +58,7 @@ module orkney_tb_lite (
   // Channel state
   // ==========================================================================
   int          errors;
+  longint      cycle;
   longint      lite_edges;
   realtime     clk_rise_time;
   realtime     lite_rise_time;
@@ -87,38 +90,41 @@ module orkney_tb_lite (
   logic [1:0]  r_hold_resp;
 
   initial begin
-    write_request    = 1'b0;
-    write_complete   = 1'b0;
-    write_aborted    = 1'b0;
-    write_response   = '0;
-    write_taken_edge = 0;
-    read_request     = 1'b0;
-    read_complete    = 1'b0;
-    read_aborted     = 1'b0;
-    read_result      = '0;
-    read_response    = '0;
-    read_taken_edge  = 0;
-    random_ready     = 1'b0;
-    errors           = 0;
-    lite_edges       = 0;
-    clk_rise_time    = -1.0;
-    lite_rise_time   = -2.0;
-    aw_done          = 1'b0;
-    w_done           = 1'b0;
-    write_open       = 1'b0;
-    read_open        = 1'b0;
-    ar_done          = 1'b0;
-    b_hold           = 1'b0;
-    r_hold           = 1'b0;
-    s_axil_awvalid   = 1'b0;
-    s_axil_awaddr    = '0;
-    s_axil_wvalid    = 1'b0;
-    s_axil_wdata     = '0;
-    s_axil_wstrb     = '0;
-    s_axil_bready    = 1'b0;
-    s_axil_arvalid   = 1'b0;
-    s_axil_araddr    = '0;
-    s_axil_rready    = 1'b0;
+    write_request     = 1'b0;
+    write_complete    = 1'b0;
+    write_aborted     = 1'b0;
+    write_response    = '0;
+    write_taken_edge  = 0;
+    write_taken_cycle = 0;
+    read_request      = 1'b0;
+    read_complete     = 1'b0;
+    read_aborted      = 1'b0;
+    read_result       = '0;
+    read_response     = '0;
+    read_taken_edge   = 0;
+    read_taken_cycle  = 0;
+    random_ready      = 1'b0;
+    errors            = 0;
+    cycle             = 0;
+    lite_edges        = 0;
+    clk_rise_time     = -1.0;
+    lite_rise_time    = -2.0;
+    aw_done           = 1'b0;
+    w_done            = 1'b0;
+    write_open        = 1'b0;
+    read_open         = 1'b0;
+    ar_done           = 1'b0;
+    b_hold            = 1'b0;
+    r_hold            = 1'b0;
+    s_axil_awvalid    = 1'b0;
+    s_axil_awaddr     = '0;
+    s_axil_wvalid     = 1'b0;
+    s_axil_wdata      = '0;
+    s_axil_wstrb      = '0;
+    s_axil_bready     = 1'b0;
+    s_axil_arvalid    = 1'b0;
+    s_axil_araddr     = '0;
+    s_axil_rready     = 1'b0;
   end
 
   function automatic void fail(string message);
@@ -186,10 +192,17 @@ module orkney_tb_lite (
     read_request  = 1'b1;
   endfunction
 
+  // AR, AW and W raised at one drive point
+  function automatic void post_read_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe);
+    post_write(address, data, strobe);
+    post_read(address);
+  endfunction
+
   // ==========================================================================
   // Sample point
   // ==========================================================================
   always @(posedge sample_strobe) begin
+    cycle++;
     sampled_awvalid = s_axil_awvalid;
     sampled_awready = s_axil_awready;
     sampled_wvalid  = s_axil_wvalid;
@@ -286,8 +299,10 @@ module orkney_tb_lite (
       s_axil_wvalid <= 1'b0;
     end
     if ((sampled_awvalid && sampled_awready) || (sampled_wvalid && sampled_wready))
-      if (aw_done && w_done)
-        write_taken_edge = lite_edges;
+      if (aw_done && w_done) begin
+        write_taken_edge  = lite_edges;
+        write_taken_cycle = cycle;
+      end
     if (sampled_bvalid && !(write_open && aw_done && w_done && write_taken_edge < lite_edges))
       fail("s_axil_bvalid with no write taken");
     if (sampled_bvalid && sampled_bready && write_open) begin
@@ -301,8 +316,9 @@ module orkney_tb_lite (
     if (sampled_rvalid && !(read_open && ar_done))
       fail("s_axil_rvalid with no read taken");
     if (sampled_arvalid && sampled_arready) begin
-      ar_done         = 1'b1;
-      read_taken_edge = lite_edges;
+      ar_done          = 1'b1;
+      read_taken_edge  = lite_edges;
+      read_taken_cycle = cycle;
       s_axil_arvalid <= 1'b0;
     end
     if (sampled_rvalid && sampled_rready && read_open) begin

@@ -49,6 +49,7 @@ module orkney_tb_pixel (
   int          stall_percent;
   int          stall_left;
   bit          held;
+  bit          last_held;
   int          silence;
   bit          in_reset;
 
@@ -67,6 +68,7 @@ module orkney_tb_pixel (
     stall_percent          = 0;
     stall_left             = 0;
     held                   = 1'b0;
+    last_held              = 1'b0;
     silence                = 0;
     in_reset               = 1'b0;
     hold_pending           = 1'b0;
@@ -308,7 +310,7 @@ module orkney_tb_pixel (
   // Drive point, at the falling clk edge
   // ==========================================================================
   always @(posedge drive_strobe) begin
-    if (held) begin
+    if (held || (last_held && frame_loaded && beat_count == BEATS - 1)) begin
       pix_tready <= 1'b0;
     end else if (frame_loaded && frame_phase >= 0 && beat_count == BEATS - 1) begin
       pix_tready <= (lite_edge_next == frame_phase[0]);

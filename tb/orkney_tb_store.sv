@@ -52,6 +52,8 @@ module orkney_tb_store (
   // last beat) goes on the first burst of two beats or more from serial
   // rlast_fault_after on.
   bit          random_timing;
+  bit          paused;
+  bit          slverr_next;
   int          slverr_left;
   int          slverr_percent;
   int          rlast_fault;
@@ -64,6 +66,7 @@ module orkney_tb_store (
   // ==========================================================================
   int          errors;
   int          error_events;
+  longint      error_cycle;
   int          beats_served;
   int          bursts_taken;
   int          windows_fetched;
@@ -87,6 +90,8 @@ module orkney_tb_store (
     slot_count         = 0;
     requested_count    = 0;
     random_timing      = 1'b0;
+    paused             = 1'b0;
+    slverr_next        = 1'b0;
     slverr_left        = 0;
     slverr_percent     = 0;
     rlast_fault        = 0;
@@ -95,6 +100,7 @@ module orkney_tb_store (
     rlast_fault_serial = -1;
     errors             = 0;
     error_events       = 0;
+    error_cycle        = 0;
     beats_served       = 0;
     bursts_taken       = 0;
     windows_fetched    = 0;
@@ -164,6 +170,10 @@ module orkney_tb_store (
 
   function automatic bit fetch_pending();
     return slot_count != 0;
+  endfunction
+
+  function automatic int bursts_open();
+    return burst_address.size();
   endfunction
 
   // ==========================================================================
@@ -269,7 +279,10 @@ module orkney_tb_store (
     rlast_next  = last;
 
     // Injected faults
-    if (slverr_left > 0 && $urandom_range(99) < slverr_percent) begin
+    if (slverr_next) begin
+      rresp_next  = SLVERR;
+      slverr_next = 1'b0;
+    end else if (slverr_left > 0 && $urandom_range(99) < slverr_percent) begin
       rresp_next = SLVERR;
       slverr_left--;
     end
@@ -332,8 +345,10 @@ module orkney_tb_store (
           fail("read data taken in two consecutive cycles");
         r_taken_last_cycle = 1'b1;
         beats_served++;
-        if (m_axi_rresp != OKAY || m_axi_rlast != (r_beat == burst_length[0] - 1))
+        if (m_axi_rresp != OKAY || m_axi_rlast != (r_beat == burst_length[0] - 1)) begin
           error_events++;
+          error_cycle = cycle;
+        end
         rvalid_next  = 1'b0;
         r_presenting = 1'b0;
         r_beat++;
@@ -354,7 +369,7 @@ module orkney_tb_store (
       end
 
       // Next beat after its wait
-      if (!r_presenting && burst_address.size() != 0) begin
+      if (!r_presenting && burst_address.size() != 0 && !paused) begin
         if (r_wait > 0) begin
           r_wait--;
         end else begin
