@@ -182,3 +182,58 @@ already carries each fix.
        The staging SRAMs were used first, but they stand 7 mm west of the
        pixel output, so every record crossed the die twice in a cycle.
      - ``workload``
+
+3 Faults found in the built design
+==================================
+
+The faults below were found in the laid-out design against the requirements,
+the specification and the interface document. Each was repaired in the RTL and
+the documents together, and the layout was built again at both levels.
+
+.. list-table:: Faults found in the built design
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - A step past the block maximum is 8 posts of depth, which moves
+       ``8 max(|dx|, |dy|)`` posts across the window, up to 16 at a column step
+       of 177. Walls at ``x = 56`` (reset column step): eye 0 column 11 steps
+       from ``x = 47.96`` to ``56.42`` over the wall and shows terrain to row
+       166 instead of 313.
+     - high
+     - The long step's exponent is 7, 6 or 5 by the ray's direction, so it
+       stays within 7 posts along each axis and every footprint that it passes
+       lies in the dilated block (specification, sections 5.3 and 6.2).
+     - ``wall_reach`` (cases ``wall_reach`` and ``wall_wide``), the model's
+       long-step self-check
+   * - 20
+     - An ``IRQ_STATUS`` event that lands at the ``clk_lite`` edge that takes a
+       read and a clearing write together is cleared at the next edge, where the
+       write takes effect. The read returned 0, so the event is lost.
+     - medium
+     - The clear spares the events that landed at the edge that took the write
+       (interface, section 5.2).
+     - ``short_rays`` (FRAME_DONE at three offsets), ``axi_error``
+       (AXI_ERROR and FRAME_DONE)
+   * - 21
+     - ``rst_n`` alone cleared the frame's pose, so a ``CMD.REPEAT`` after it
+       renders yaw 0 from post (0, 0) at height 0, and ``STATUS.POSE_ID`` reads 0.
+     - medium
+     - The pose has no asynchronous reset and clears only while both resets are
+       asserted (specification, section 9).
+     - ``short_rays``
+   * - 22
+     - ``rst_n`` cleared the core flops that the register domain reads at the
+       pin. ``frame_done`` crosses the strip to 32 loads of the frame counter and
+       the ``IRQ_STATUS`` bit, so a reset inside their setup window can load a
+       mixed count or leave the bit metastable.
+     - medium
+     - Those flops take a copy of ``rst_n`` whose assertion also passes a
+       2-stage synchronizer, so they change only at ``clk`` edges
+       (specification, section 9).
+     - ``make status-resets``
