@@ -18,15 +18,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # kit has no layer above TopMetal2. At 4 um they dropped 1.12% there against
 # the top's share of 1.0% (orkney run 38), so they are 6 um wide. The
 # channel repair adds a short VDD strap, 3 um wide, over the partitions in
-# the north margin at 1652.5 um whatever the offset. An offset of 10 um
-# leaves it no room (PDN-0179); one of 12 um left it 4.84 um from the last
-# VSS strap, under the 5.0 um that TM2.bR asks beside a strap wider than
-# 2.5 um (orkney run 39). At 13 um it lies 5.84 um and 5.16 um from its
-# neighbours.
+# the north margin, 16.92 um below the core's north edge. The straps are
+# therefore laid from that edge. With the northmost VDD strap centred
+# 6.42 um below it (an offset of 13 um on the 1,659.42 um core of orkney
+# runs 39 to 50) the repair strap lies 5.84 um and 5.16 um from its
+# neighbours, above the 5.0 um that TM2.bR asks beside a strap wider than
+# 2.5 um. One micron lower it had 4.84 um (orkney run 39), and two microns
+# lower no room at all (PDN-0179). The core's height follows the
+# partition's outline, so the offset is taken from it.
+set core_box    [[ord::get_db_block] getCoreArea]
+set core_height [expr {double([$core_box dy]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set strap_offset [format %.2f [expr {fmod($core_height - 6.42, 40.0)}]]
+utl::info FLW 919 "pdn.tcl: core height $core_height um, TopMetal2 strap offset $strap_offset um"
+
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -pitch 7.56  -offset 0 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 37.80 -offset 13.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.00 -pitch 40.00 -offset 13.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.00 -pitch 40.00 -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
