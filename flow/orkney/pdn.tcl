@@ -18,17 +18,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # kit has no layer above TopMetal2. At 4 um they dropped 1.12% there against
 # the top's share of 1.0% (orkney run 38), so they are 6 um wide. The
 # channel repair adds a short VDD strap, 3 um wide, over the partitions in
-# the north margin, 16.92 um below the core's north edge. The straps are
-# therefore laid from that edge. With the northmost VDD strap centred
-# 6.42 um below it (an offset of 13 um on the 1,659.42 um core of orkney
-# runs 39 to 50) the repair strap lies 5.84 um and 5.16 um from its
-# neighbours, above the 5.0 um that TM2.bR asks beside a strap wider than
-# 2.5 um. One micron lower it had 4.84 um (orkney run 39), and two microns
-# lower no room at all (PDN-0179). The core's height follows the
-# partition's outline, so the offset is taken from it.
+# the north margin, which needs 5.0 um to the straps beside it (TM2.bR,
+# beside a strap wider than 2.5 um). The straps are laid from the core's
+# north edge, because the core's height follows the partition's outline.
+# At 2.64 um below it, modulo the pitch, the repair strap lies 5.38 um and
+# 5.62 um from its neighbours on the 439-row core. The same rule gave the
+# 13 um offset of the 438-row core of orkney runs 39 to 50 (5.84 um and
+# 5.16 um), where 12 um left 4.84 um (orkney run 39) and 10 um no room at
+# all (PDN-0179).
 set core_box    [[ord::get_db_block] getCoreArea]
 set core_height [expr {double([$core_box dy]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
-set strap_offset [format %.2f [expr {fmod($core_height - 6.42, 40.0)}]]
+set strap_offset [format %.2f [expr {fmod($core_height - 2.64, 40.0)}]]
 utl::info FLW 919 "pdn.tcl: core height $core_height um, TopMetal2 strap offset $strap_offset um"
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
