@@ -10,7 +10,7 @@ Orkney-SVR integration notes
 ===================
 
 Orkney-SVR is delivered as one hard block, ``orkney``, a strip of
-8,377.28 x 1,679.42 um (orkney run 35) that lies between the memory fabric
+8,394.56 x 1,683.20 um (orkney run 51) that lies between the memory fabric
 to the south and the symbology generator to the north. It contains its own
 logic, two staging SRAMs and the hardened ``march`` partition, placed four
 times as ``u_march0`` to ``u_march3`` from west to east, all R0. The chip
@@ -183,19 +183,19 @@ arrival (section 5.2).
 --------------
 
 The block's outline and the objects in it are listed in the next table, in
-die coordinates. They were read from the floorplan of orkney run 35.
+die coordinates. They were read from the floorplan of orkney run 51.
 
 =====================  ========  ============================  ============================
 Object                 Turn      x (um)                        y (um)
 =====================  ========  ============================  ============================
-Die                              0 to 8,377.28                 0 to 1,679.42
-Core                             10.08 to 8,366.88             11.34 to 1,666.98
+Die                              0 to 8,394.56                 0 to 1,683.20
+Core                             10.08 to 8,384.16             11.34 to 1,670.76
 Staging SRAM, lower    R90       10.08 to 229.85               11.34 to 696.83
 Staging SRAM, upper    R90       10.08 to 229.85               733.32 to 1,418.81
-``u_march0``           R0        860.16 to 2,594.40            71.82 to 1,648.08
-``u_march1``           R0        2,634.24 to 4,368.48          71.82 to 1,648.08
-``u_march2``           R0        4,408.32 to 6,142.56          71.82 to 1,648.08
-``u_march3``           R0        6,182.40 to 7,916.64          71.82 to 1,648.08
+``u_march0``           R0        860.16 to 2,598.72            71.82 to 1,651.86
+``u_march1``           R0        2,638.56 to 4,377.12          71.82 to 1,651.86
+``u_march2``           R0        4,416.96 to 6,155.52          71.82 to 1,651.86
+``u_march3``           R0        6,195.36 to 7,933.92          71.82 to 1,651.86
 =====================  ========  ============================  ============================
 
 The west region (the core's first 850.08 um) holds the top's own logic and
@@ -315,17 +315,17 @@ tied pin and each flop at its scan twin's area, since scan is inserted
 later. At 52% utilization that area sets the core. The width and height are
 chosen together so that four partitions in a row, with the top's regions,
 make a strip of 5:1, and two banks with their 60 um gap set the least
-width. The next table gives the figures of the floorplan of march run 11,
-from its synthesis of 45,848 cells.
+width. The next table gives the figures of the floorplan of march run 22,
+from its synthesis of 46,365 cells.
 
 ============================  ========================  ============================================
 Figure                        Value                     Derivation
 ============================  ========================  ============================================
-Cells, without buffers        700,632 um2               synthesized netlist, ties counted per pin
-Scan allowance                106,251 um2               each flop at its scan twin's area
+Cells, without buffers        706,956 um2               synthesized netlist, ties counted per pin
+Scan allowance                106,614 um2               each flop at its scan twin's area
 Banks                         602,601 um2               four 685.49 x 219.77 um SRAMs
-Core                          1,729.44 x 1,568.70 um    the sum at 52.0%, strip of 5:1
-Die                           1,734.24 x 1,576.26 um    core with 2.4 um and 3.78 um margins
+Core                          1,733.76 x 1,572.48 um    the sum at 51.9%, strip of 5:1
+Die                           1,738.56 x 1,580.04 um    core with 2.4 um and 3.78 um margins
 ============================  ========================  ============================================
 
 The cell area is about twice the plan's estimate of 0.36 to 0.47 mm2, so
@@ -347,7 +347,7 @@ fills the 620 um east of them. The east region holds the 96-record queue
 0.33 mm2, which is 44% of its 450 um by 1,656 um. A south band of 60 um
 below the partitions carries the clock, reset and scan wiring, and a margin
 of about 20 um lies above them. With a 10 um margin all round, the die is
-8,377.28 x 1,679.42 um, a strip of 4.99:1, against the plan's 7.0 to 7.5 mm
+8,394.56 x 1,683.20 um, a strip of 4.99:1, against the plan's 7.0 to 7.5 mm
 by 1.40 to 1.50 mm.
 
 4 Power
