@@ -43,7 +43,7 @@ eco_hold = bash -c 'rm -f $(call results,$(1))/5_5_eco_hold.odb && \
 
 .PHONY: all cases bench synth floorplan place cts route finish early check-floorplan ci signoff clean \
         synth-march floorplan-march place-march cts-march route-march eco-march finish-march views-march \
-        synth-orkney floorplan-orkney place-orkney cts-orkney route-orkney eco-orkney eco-hold-orkney finish-orkney \
+        synth-orkney floorplan-orkney place-orkney cts-orkney route-orkney eco-orkney eco-hold-orkney eco-fix-orkney finish-orkney \
         early-march early-orkney power-sources
 
 all: place
@@ -225,8 +225,23 @@ eco-hold-orkney: eco-orkney
 	  flow/orkney/tie_cells.tcl -- \
 	  $(call eco_hold,orkney,fast,$(ORKNEY_ECO_HOOKS) ECO_HOLD_MARGIN=0.10)
 
-finish-orkney: eco-hold-orkney
-	$(STAGE) $(STAMPS)/orkney.finish $(STAMPS)/orkney.eco_hold $(ORKNEY_SETTINGS) -- \
+# A last pass on the hold pass's result mends what the repair stages left
+# for sign-off alone to find (flow/orkney/eco_fix.tcl): clock-gate clones
+# without a clock, and slew within 12% of the limit, because sign-off
+# scales wire capacitance by 1.12 at the slow corner. It repairs hold at
+# the slow corner to 0 ns and routes again as the ECO passes do.
+eco-fix-orkney: eco-hold-orkney
+	$(STAGE) $(STAMPS)/orkney.eco_fix $(STAMPS)/orkney.eco_hold flow/eco.tcl flow/orkney/eco_fix.tcl \
+	  flow/orkney/trunk_route.tcl flow/orkney/trunk_first.tcl flow/orkney/trunk_release.tcl flow/orkney/trunk_open.tcl \
+	  flow/orkney/tie_cells.tcl -- \
+	  bash -c 'rm -f $(call results,orkney)/5_6_eco_fix.odb && \
+	           $(call orfs,orkney,CORNERS=slow $(ORKNEY_ECO_HOOKS) ECO_PLACE_TCL=$(PROJECT)/flow/orkney/eco_fix.tcl \
+	             ECO_HOLD_ONLY=1 ECO_HOLD_MARGIN=0 ECO_INPUT=5_5_eco_hold.odb ECO_NAME=5_6_eco_fix \
+	             RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_fix run) && \
+	           cp $(call results,orkney)/5_6_eco_fix.odb $(call results,orkney)/5_route.odb'
+
+finish-orkney: eco-fix-orkney
+	$(STAGE) $(STAMPS)/orkney.finish $(STAMPS)/orkney.eco_fix $(ORKNEY_SETTINGS) -- \
 	  $(call orfs,orkney,do-finish do-gds)
 
 # ============================================================================
@@ -237,7 +252,7 @@ floorplan: floorplan-march floorplan-orkney
 place:     place-march place-orkney
 cts:       cts-march cts-orkney
 route:     route-march route-orkney
-eco:       eco-march eco-orkney eco-hold-orkney
+eco:       eco-march eco-orkney eco-hold-orkney eco-fix-orkney
 finish:    finish-march finish-orkney
 
 # ============================================================================
