@@ -373,16 +373,18 @@ Partition  Metal5      horizontal  2.00 um   12.00 um  over each bank only, acro
 Partition  Metal1      horizontal  0.44 um   7.56 um   rails
 =========  ==========  ==========  ========  ========  ==============================================
 
-The top's TopMetal2 straps run from x = 10.08 to 8,366.88 um, the edges of
+The top's TopMetal2 straps run from x = 10.08 to 8,384.16 um, the edges of
 the core, 10.08 um inside the die on either side. The first VSS strap spans
-y = 21.34 to 27.34 um and the last 1,661.34 to 1,667.34 um, 42 VSS and
-41 VDD straps across the core (orkney runs 40 and 44). The grid's channel
-repair adds one short VDD strap, 3.00 um wide, over the partitions only
-(x = 835.28 to 7,943.88 um, y = 1,652.5 to 1,655.5 um). The offset of
-13 um keeps it 5.16 um and 5.84 um from its neighbours, as the kit's
-TM2.bR asks beside a strap wider than 2.5 um. Release 1.0 had 4.00 um
-straps at the same pitch, the first VSS strap at y = 19.34 to 23.34 um
-(orkney run 35).
+y = 25.12 to 31.12 um and the last 1,665.12 to 1,671.12 um, 42 VSS and
+41 VDD straps across the core (orkney run 51). The grid's channel repair
+adds one short VDD strap, 3.00 um wide, over the partitions only
+(x = 835.28 to 7,943.88 um, y = 1,656.5 to 1,659.5 um). The straps are laid
+from the core's north edge (offset 16.78 um on this core), which keeps the
+repair strap 5.38 um and 5.62 um from its neighbours, as the kit's TM2.bR
+asks beside a strap wider than 2.5 um. Release 1.1 had the same straps on a
+core one row lower, from y = 21.34 um with an offset of 13 um (orkney runs
+40 and 44), and Release 1.0 had 4.00 um straps, the first VSS strap at
+y = 19.34 to 23.34 um (orkney run 35).
 Over a partition only TopMetal2 runs, joined to the partition's TopMetal1
 straps by vias where they cross. In the partition the first VSS strap stands
 at x = 16.0 um and the first VDD strap at 34.9 um, 45 VDD and 46 VSS straps
