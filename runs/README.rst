@@ -56,10 +56,16 @@ each a ``make signoff`` with the release bars. None has signed off at
 both levels. The last record also holds the one failing run of the
 partition ECO's setup guard, on a bad input.
 
-The worst sign-off paths of each mode and corner in the Release 1.1 runs
+March run 22 and orkney runs 51 and 52 (march_22_orkney_51.rst) are the
+build of Release 1.2, after four RTL repairs. Orkney run 51 is the top
+through its first finish, whose sign-off found a clock-gate copy without a
+clock and one slew over the limit. Run 52 is the same build continued
+through the new last ECO pass.
+
+The worst sign-off paths of each mode and corner in the Release 1.2 runs
 (worst_paths_march.txt, worst_paths_orkney.txt), the pictures of the
-placed levels (march.png, orkney.png) and of the routed top
-(orkney_routed.png) are in this folder as well.
+placed levels (march.png, orkney.png, from earlier runs) and of the routed
+top (orkney_routed.png, orkney run 52) are in this folder as well.
 
 RTL freeze
 ==========
@@ -68,7 +74,9 @@ The RTL is frozen at commit 79b1e13, the last commit that changed rtl/,
 on which both levels were built in this record's last runs. The bench's
 coverage and mutants run in CI from then on. An RTL change after it needs a
 reason from a report, a review or a failing test, named in its commit and
-in the run record that it serves.
+in the run record that it serves. The RTL changed after the freeze at
+commits 29cfdc5 and f89bec8, for the four faults of the design review's
+section 3, each with a failing test (march_22_orkney_51.rst).
 
 Changes after the freeze are listed in the next table.
 

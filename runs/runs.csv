@@ -62,3 +62,6 @@ orkney_48,orkney,6_final,0.143,,0.099,0,0,792815,march_20_fixed_diodes.rst
 march_21,march,6_final,0.199,0.000,0.034,0,0,1077993,orkney_49_top_diodes.rst
 orkney_49,orkney,6_final,0.060,0.000,0.047,0,0,791579,orkney_49_top_diodes.rst
 orkney_50,orkney,6_final trial,0.132,0.000,0.034,0,0,790480,orkney_49_top_diodes.rst
+march_22,march,6_final,0.165,0.000,0.092,0,0,1081820,march_22_orkney_51.rst
+orkney_51,orkney,6_final,0.155,0.000,0.087,0,0,791621,march_22_orkney_51.rst
+orkney_52,orkney,6_final,0.132,0.000,0.065,0,0,791819,march_22_orkney_51.rst
