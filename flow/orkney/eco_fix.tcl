@@ -63,6 +63,7 @@ foreach inst [$block getInsts] {
   if {$original eq "NULL"} {
     utl::error FLW 972 "eco_fix.tcl: [$inst getName] has no original $original_name"
   }
+  set clone  [$inst getName]
   set from   [[$inst findITerm GCLK] getNet]
   set to     [[$original findITerm GCLK] getNet]
   set inputs [list [[$inst findITerm GATE] getNet] [[$inst findITerm SCE] getNet]]
@@ -78,7 +79,7 @@ foreach inst [$block getInsts] {
   foreach net $inputs {
     drop_dead_buffers $net
   }
-  utl::info FLW 973 "eco_fix.tcl: clone [$inst getName] removed, loads back on [$to getName]"
+  utl::info FLW 973 "eco_fix.tcl: clone $clone removed, loads back on [$to getName]"
 }
 
 # A load moved back can lie far from its gate, since the clone had been
