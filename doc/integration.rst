@@ -29,11 +29,13 @@ the slow corner on the pixel chain from ``u_march3`` into the top, and
 0.355 ns for hold, at the fast corner on the refill chain from the top into
 ``u_march0``.
 
-The block is signed off as Release 1.2 (commit 7142a42), whose runs are
-march run 22 for the partition and orkney run 52 for the top. Both levels
-gave SIGNOFF PASS with the release bars, and every one of the project's own
-checks passed (section 8). The build was made stage by stage in one build
-folder, not by one clean ``make signoff`` of that commit. The clock trunk runs on TopMetal1
+The block is signed off as Release 1.1. This document gives the figures of
+the Release 1.2 candidate (commit 7142a42), whose runs are march run 22 for
+the partition and orkney run 52 for the top. Both levels gave SIGNOFF PASS
+with the release bars, and every one of the project's own checks passed
+but the strict antenna check, which finds one partition net over its ratio
+(section 8). The build was made stage by stage in one build folder, not by
+one clean ``make signoff`` of that commit. The clock trunk runs on TopMetal1
 and TopMetal2 (section 5.6). The figures here carry the run that made them.
 Floorplan figures that did not change since Release 1.0 carry its runs
 (march run 11 and orkney run 35).
@@ -757,6 +759,8 @@ Hold-buffer share of cell area              PASS    8.74% in the partition, 7.03
 Utilization and channels                    PASS    every channel at most 40 um
 Top routing layers                          PASS    signals at or below Metal5 and off the partitions,
                                                     trunk 95.4% on TopMetal1 and TopMetal2
+Strict antenna check of the merged GDS      FAIL    8 nets over 200, one over 220: ``net27920`` of each
+                                                    partition at bank 1's ``A_ADDR<1>``, 252.2
 ==========================================  ======  ====================================================
 
 The checks not applicable were ``frozen``, ``rebuilt`` and ``faults`` at

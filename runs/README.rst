@@ -57,7 +57,9 @@ both levels. The last record also holds the one failing run of the
 partition ECO's setup guard, on a bad input.
 
 March run 22 and orkney runs 51 and 52 (march_22_orkney_51.rst) are the
-build of Release 1.2, after four RTL repairs. Orkney run 51 is the top
+build of the Release 1.2 candidate, after four RTL repairs. Both levels
+signed off with the release bars, and the strict antenna check failed on
+one partition net. Orkney run 51 is the top
 through its first finish, whose sign-off found a clock-gate copy without a
 clock and one slew over the limit. Run 52 is the same build continued
 through the new last ECO pass.

@@ -233,7 +233,7 @@ UTC. Its lines:
    PASS  hold-buffer share of orkney 7.03%, within the limit of 10%
    PASS  utilization and channels: partition figures read, every channel at most 40.0 um
    PASS  top routing layers: signals at or below Metal5 and off the partitions, clocks on TopMetal2 over them, trunk on the top metals
-   @ANTENNA_LINE@
+   FAIL antenna_check: 12 of 86 antenna markers on .../orkney/base/6_final.gds over a ratio of 220 or without a ratio
 
 Flat timing read setup +0.144 ns (func slow, ``pose_valid`` to the pose
 gate) and hold +0.034 ns (fast, ``s_axil_awaddr[7]`` to
@@ -269,6 +269,17 @@ Open and not run
 - The long-step reach halves the step past the block maximum for rays
   steeper than 7/8 post per post of depth, so such rays reach less far in
   a given step limit. The throughput in steps per cycle is unchanged.
-- Hand-off views: @HANDOFF@
+- The strict antenna check of the merged GDS (``make antenna-check``, 3,769 s
+  on 4 threads) fails: of 8 nets over 200, one is over 220, ``net27920``
+  of the partition at bank 1's ``A_ADDR<1>``, at 252.2 on Metal2 up to
+  TopMetal2, in every placement. The others lie between 200.2 and 213.4
+  (``u_rays.start_y_q[30]`` at ``hold23940`` in the top, and six partition
+  nets at SRAM inputs and buffers). March run 21 had none over 208.2. The
+  partition's flow places diodes at its inputs and repairs by the kit's
+  deck, which passes; the strict deck's net is new in this layout, and no
+  re-layout was tried. It stands in signoff/pending.
+- The hand-off views were written (27 files) by ``make handoff`` from the
+  same build folder, whose clone held 7142a42's flow changes uncommitted on
+  commit bbfec33, so the manifest names bbfec33, marked dirty.
 - DRC ran the kit's main deck; its extra rules and density were not run,
   as the sign-off notes for a design of over 10,000 cells.

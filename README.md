@@ -10,11 +10,13 @@ The design has one top level (`orkney`), four placements of the hardened
 
 ![Routed top of orkney run 52: the four partitions (black outlines) with their 16 SRAMs and the two staging SRAMs (blue), standard cells (grey), the clock trunk (red) and the top's clock branches (orange), without the supply grid](runs/orkney_routed.png)
 
-**Status: Release 1.2 is signed off at both levels by the sign-off command
-with the release bars, on a build made stage by stage; a single clean
-`make signoff` of the release commit has not been run.**
+**Status: not signed off. Release 1.1 stays the signed-off release. The
+build of commit 7142a42 gives SIGNOFF PASS at both levels with the release
+bars, but the project's strict antenna check fails on one partition net,
+and the build was made stage by stage rather than by one clean
+`make signoff`.**
 
-Release 1.2 (commit 7142a42) repairs four faults that were found in the
+Commit 7142a42 (Release 1.2 candidate) repairs four faults that were found in the
 laid-out design of Release 1.1: a long step past the block maximum could
 pass over terrain outside the dilated block map, a status event at the
 edge that takes its clear was lost, `rst_n` alone lost the last pose, and
@@ -26,7 +28,11 @@ and gave
     SIGNOFF PASS march: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS orkney: 31 passed; not applicable: frozen, rebuilt, faults
 
-with every one of the project's own checks passing. The build was made by
+Every one of the project's own checks passed except the strict antenna
+check of the merged top GDS (`make antenna-check`), which found one net of
+the partition over its ratio of 220: `net27920` at bank 1's `A_ADDR<1>`,
+252.2 on Metal2 to TopMetal2, in each of the four placements. It stands in
+signoff/pending. The build was made by
 `make` stage by stage in one build folder, each stage at the commit
 current when it started, and only stages whose inputs changed by content
 ran again, so it is not the one clean `make signoff` that the
@@ -77,7 +83,7 @@ drop) are estimates.
 | Top hold buffers | at most 10% of cell area | 7.03% | `scripts/hold_share.tcl`, orkney run 52 |
 | Top signal layers | at or below Metal5 | none above Metal5, none over a partition | `scripts/check_layers.tcl`, orkney run 52 |
 | Clock trunk on TopMetal1 and TopMetal2 | specification, floorplan | 95.4% of the 7,972 um of its 18 nets on TopMetal1 or TopMetal2 | `scripts/check_layers.tcl`, orkney run 52 |
-| Top antennas | ratio 200 | clean by the kit's deck; @STRICT_ANTENNA@ | orkney run 52, sign-off; `make antenna-check` |
+| Top antennas | ratio 200 | clean by the kit's deck; the strict deck finds 8 nets over 200, of which `net27920` in each partition (bank 1 `A_ADDR<1>`) is over 220 at 252.2, so it fails | orkney run 52, sign-off; `make antenna-check` |
 | Core flops read by the register domain | change only at `clk` edges | 10 of 10 flop groups reset with synchronized assertion | `make status-resets` |
 | Four-state reset simulation | no unknown control output | pass | `scripts/reset_xprop.sh`, orkney run 52 |
 | Scan shift simulation, top | every chain | pass, 20 chains | `scripts/scan_shift.sh`, orkney run 52 |
@@ -95,9 +101,9 @@ the resizer made without a clock back to the original gate, and repairs
 slew and capacitance to 12% under their limits, because sign-off scales
 wire capacitance by 1.12 at the slow corner (runs/march_22_orkney_51.rst).
 
-## Release 1.2
+## Release 1.2 candidate
 
-Release 1.2 is commit 7142a42. Its build was made in a fresh clone with
+The candidate is commit 7142a42. Its build was made in a fresh clone with
 an empty build folder, at 8 threads, by
 
     make finish-march views-march MARCH_VIEWS_STAGE=6_final NUM_CORES=8
@@ -109,8 +115,12 @@ records of both levels were renewed by `signoff run ... --only ... --record`
 on the same build, and `signoff run signoff/LEVEL.toml --release` and
 `make checks` then ran on it. runs/march_22_orkney_51.rst gives the
 times, the figures and what the release leaves open. Later commits change
-only documents, run records and one log message of flow/orkney/eco_fix.tcl.
-The hand-off views (`make handoff`) were not written for this release.
+only documents, run records, signoff/pending and one log message of
+flow/orkney/eco_fix.tcl. `make handoff NUM_CORES=6 HANDOFF_RUN_MARCH=march_22
+HANDOFF_RUN_ORKNEY=orkney_52` then wrote the 27 views and the manifest from
+the same build folder; the manifest names that clone's commit, bbfec33,
+marked dirty, because its tracked files held 7142a42's flow changes
+uncommitted.
 
 ## Using it
 
