@@ -176,12 +176,12 @@ report's power. Its figures were not kept.
 Figures
 =======
 
-The next table compares the release builds of Release 1.1 and this one.
+The next table compares the build of Release 1.1 with this one.
 Slacks are sign-off's, the worst over both modes, with extracted
 parasitics and 5% OCV.
 
 ============================================  ===================  ===================
-Figure                                        Release 1.1          Release 1.2
+Figure                                        Release 1.1          Runs 22 and 52
 ============================================  ===================  ===================
 Partition setup, func slow                    +0.076 ns            +0.165 ns
 Partition hold, fast                          +0.042 ns            +0.092 ns
