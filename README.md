@@ -114,7 +114,7 @@ once more from its new last ECO pass at the content of 7142a42. The
 records of both levels were renewed by `signoff run ... --only ... --record`
 on the same build, and `signoff run signoff/LEVEL.toml --release` and
 `make checks` then ran on it. runs/march_22_orkney_51.rst gives the
-times, the figures and what the release leaves open. Later commits change
+times, the figures and what the candidate leaves open. Later commits change
 only documents, run records, signoff/pending and one log message of
 flow/orkney/eco_fix.tcl. `make handoff NUM_CORES=6 HANDOFF_RUN_MARCH=march_22
 HANDOFF_RUN_ORKNEY=orkney_52` then wrote the 27 views and the manifest from
