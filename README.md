@@ -142,7 +142,8 @@ constraints that match nothing, illegal macros, unconnected supplies),
 `signoff run --early` on both levels, and the floorplan check of both placed
 levels. The bench's coverage and mutants at both levels run beside the
 flow. From a clean clone of commit 9483e30 on 3 threads, with an empty
-HOME, it passed 9 of 9 parts in 20.4 minutes. Other targets: `make cases`, `make bench`, `make synth`,
+HOME, it passed 9 of 9 parts in 20.4 minutes, of commit 8598405 in 20.5
+minutes and of commit d12ff7f in 21.9 minutes. Other targets: `make cases`, `make bench`, `make synth`,
 `make place`, `make cts`, `make route`, `make finish`, `make early`,
 `make check-floorplan`, `make checks` (the project's own sign-off scripts:
 scan shift, four-state reset, status resets, tap report, flat timing, hold-buffer share,
