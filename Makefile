@@ -81,14 +81,21 @@ $(BUILD)/%/flow.sdc: constraints/%/flow.sdc constraints/%/interface.sdc
 # ============================================================================
 #  march partition
 # ============================================================================
+# The SRAM abstract that placement and routing read at both levels
+SRAM_NAME      := RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_FLOW_LEF  := $(BUILD)/sram/$(SRAM_NAME).lef
+$(SRAM_FLOW_LEF): flow/sram_lef.py
+	mkdir -p $(@D)
+	python3 flow/sram_lef.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM_NAME).lef $@
+
 FLOW_COMMON    := flow/settings.mk flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl \
                   flow/place_repair.tcl flow/post_cts.tcl flow/synth.tcl flow/scan_swap.tcl \
-                  flow/scan_stitch.tcl
+                  flow/scan_stitch.tcl $(SRAM_FLOW_LEF)
 MARCH_SETTINGS := $(FLOW_COMMON) $(addprefix flow/march/,config.mk floorplan.tcl macros.tcl pins.tcl pdn.tcl balance_gates.tcl \
                   antennas.tcl input_diodes.tcl global_route.tcl) \
                   $(BUILD)/march/flow.sdc
 
-synth-march: $(BUILD)/march/flow.sdc
+synth-march: $(BUILD)/march/flow.sdc $(SRAM_FLOW_LEF)
 	$(STAGE) $(STAMPS)/march.synth $(RTL_DIR)/common $(RTL_DIR)/march flow/settings.mk \
 	  flow/synth.tcl flow/march/config.mk $(BUILD)/march/flow.sdc -- \
 	  bash -c 'rm -f $(call results,march)/clock_period.txt && \
@@ -152,7 +159,7 @@ ORKNEY_SETTINGS := $(FLOW_COMMON) $(addprefix flow/orkney/,config.mk floorplan.t
                    place_seed.tcl clock_tree.tcl antennas.tcl fastroute.tcl post_cts.tcl trunk_route.tcl \
                    trunk_first.tcl trunk_release.tcl trunk_open.tcl input_diodes.tcl) $(BUILD)/orkney/flow.sdc
 
-synth-orkney: $(BUILD)/orkney/flow.sdc views-march
+synth-orkney: $(BUILD)/orkney/flow.sdc views-march $(SRAM_FLOW_LEF)
 	$(STAGE) $(STAMPS)/orkney.synth $(MARCH_VIEW_FILES) $(RTL_DIR)/common $(RTL_DIR)/orkney \
 	  flow/settings.mk flow/synth.tcl flow/orkney/config.mk $(BUILD)/orkney/flow.sdc -- \
 	  bash -c 'rm -f $(call results,orkney)/clock_period.txt && \

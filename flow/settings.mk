@@ -26,7 +26,12 @@ export TYP_LIB_FILES       = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
                              $(ADDITIONAL_TYP_LIBS)
 export LIB_FILES           = $(SLOW_LIB_FILES)
 export ADDITIONAL_LIBS     = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
-export ADDITIONAL_LEFS    += $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+# Placement and routing read a copy of the SRAM's abstract whose input
+# gate areas count each pin's inner wire, so that the router's antenna
+# repair meets the kit's strict deck (sram_lef.py); make writes it into
+# the build before either level's synthesis.
+export SRAM_FLOW_LEF      ?= $(PROJECT_DIR)/build/sram/$(SRAM_NAME).lef
+export ADDITIONAL_LEFS    += $(SRAM_FLOW_LEF)
 export ADDITIONAL_GDS     += $(SRAM_DIR)/gds/$(SRAM_NAME).gds
 
 # ------------------------------------------------------------ synthesis ----
