@@ -308,6 +308,15 @@ in which a diode counts on a layer only where that layer or a lower one
 joins it (``make antenna-check``; its result for the release build is in
 the release record).
 
+The SRAM's abstract gives each input an inner Metal2 wire that is already
+joined to its gate, with a ratio of 3.2 to 82.4 (``ANTENNAMAXAREACAR``).
+The router's antenna check leaves that wire out and the strict deck counts
+it, so both levels are placed and routed with a copy of the abstract,
+written into the build by flow/sram_lef.py, in which each input's gate
+area is scaled by (200 - r) / 200 for its inner ratio r and by a further
+0.95. The router's repair then puts a diode on every SRAM net that the
+deck would find over about 190.
+
 3.6 Partition outline
 ---------------------
 
