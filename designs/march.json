@@ -72,7 +72,8 @@
       "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=south_edge +seed=8",
-      "+test=wall_reach +seed=9"
+      "+test=wall_reach +seed=9",
+      "+test=reset_bypass +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

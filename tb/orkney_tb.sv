@@ -818,6 +818,7 @@ module orkney_tb;
       "resets":       test_resets();
       "south_edge":   test_south_edge();
       "wall_reach":   test_wall_reach();
+      "reset_bypass": test_reset_bypass();
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
@@ -1318,6 +1319,68 @@ module orkney_tb;
     offer_pose(1);
     wait_frames(2);
     finish_frame_checks(1, 1'b0, 1'b1);
+  endtask
+
+  // A held pose, a frame of one-step rays and rst_n alone, all with test_mode
+  // high and scan_en low, where every internal reset follows its pin
+  task automatic test_reset_bypass();
+    logic [31:0] steps;
+    logic [31:0] cycles;
+    logic [31:0] status_idle;
+    longint      span;
+
+    watchdog_cycles = 600_000;
+    test_mode = 1'b1;
+    power_up();
+    load_case(0, "step_one");
+    status_idle = {4'd0, case_pose[0][95:84], 16'd0};
+
+    // A pose held with ENABLE clear, then dropped by rst_n alone
+    program_case(0, 1'b1);
+    offer_pose(0);
+    wait_pose_taken(1);
+    wait_cycles(1);
+    if (pose_ready)
+      fail("pose_ready high with a pose held and test_mode high");
+    reg_check(STATUS, 32'h0000_0002, 32'hFFFF_FFFF, "STATUS with a pose held and test_mode high");
+    pulse_core_reset(4);
+    reg_check(STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after rst_n dropped the held pose with test_mode high");
+
+    // A frame of one-step rays
+    expect_frame(0, -1);
+    frame_begin_cycle = cycle;
+    reg_write(CTRL, 32'h3);
+    offer_pose(0);
+    wait_beats(1000);
+    reg_check(STATUS, status_idle | 32'h1, 32'hFFFF_FFFF, "STATUS in a frame with test_mode high");
+    wait_frames(1);
+    wait_cycles(SETTLE);
+
+    // FRAME_COUNT is left out: clk_lite follows clk here, so the register
+    // domain samples the two-cycle frame-done event twice.
+    reg_check(IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "IRQ_STATUS after a frame with test_mode high");
+    if (!irq)
+      fail("irq low after a frame with test_mode high");
+    reg_read(STEP_COUNT, steps);
+    if (steps != case_summary[0][0])
+      fail($sformatf("STEP_COUNT %0d after a frame with test_mode high, expected %0d", steps, case_summary[0][0]));
+    reg_read(MARCH_CYCLES, cycles);
+    span = u_pixel.frame_done_cycle - frame_begin_cycle;
+    if (longint'(cycles) * 4 < longint'(steps) || longint'(cycles) > span)
+      fail($sformatf("MARCH_CYCLES %0d after a frame with test_mode high, outside %0d to %0d", cycles,
+                     (steps + 3) / 4, span));
+    reg_check(STATUS, status_idle, 32'hFFFF_FFFF, "STATUS after a frame with test_mode high");
+    $display("test_mode high: STEP_COUNT %0d, MARCH_CYCLES %0d, model %0d", steps, cycles, case_summary[0][3]);
+
+    // rst_n alone clears the counts, and the register domain keeps FRAME_DONE
+    pulse_core_reset(4);
+    reg_check(STEP_COUNT, 32'h0, 32'hFFFF_FFFF, "STEP_COUNT after rst_n with test_mode high");
+    reg_check(MARCH_CYCLES, 32'h0, 32'hFFFF_FFFF, "MARCH_CYCLES after rst_n with test_mode high");
+    reg_check(STATUS, status_idle, 32'hFFFF_FFFF, "STATUS after rst_n with test_mode high");
+    reg_check(IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "IRQ_STATUS after rst_n with test_mode high");
+    reg_write(IRQ_STATUS, 32'h1);
+    reg_check(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after clearing with test_mode high");
+    check_quiet(1000);
   endtask
 
 endmodule
