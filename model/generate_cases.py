@@ -271,6 +271,24 @@ def south_edge_case():
                 check_south_edge)
 
 
+def corner_peak_case():
+    """Eyes at the south-west corner, the window's peak in block (7, 7)."""
+
+    # The peak stands away from the last row of block (7, 7), so its map
+    # entry already holds it while the refill's last beat is merged. Rays
+    # then cross blocks (1, 0) and (1, 1) well above the ground.
+    ground = 1000
+    terrain = np.full((64, 64), ground, dtype=np.int64)
+    terrain[:, 32] = 2000
+    terrain[32, :] = 2000
+    terrain[58:61, 58:61] = 30000
+    pose = model.Pose(yaw=degrees(45), pitch=0, px=posts(1.5), py=posts(1.5),
+                      height=16 * (ground + 400), id=0x118)
+    registers = scene_registers(TERRAIN_BASE=0x00700000)
+    return Case("corner_peak", as_posts(terrain), pose, registers,
+                check_corner_peak)
+
+
 def wall_scene(column_step):
     """A plain with walls of posts, seen across them at a wide column step."""
     registers = model.register_set(
@@ -309,7 +327,7 @@ def wall_case():
 def all_cases():
     return ([workload_case()] + terrain_cases() + terrain_a_variants()
             + [last_longest_case(), boundary_case(), window_corner_case(),
-               south_edge_case()] + wall_case())
+               south_edge_case(), corner_peak_case()] + wall_case())
 
 
 # ----------------------------------------------------------------- checks ----
@@ -455,6 +473,29 @@ def check_south_edge(frame, case):
         for name, value in config_fields(index, word).items():
             assert value != getattr(constants, name), \
                 "a beat read as config %d repeats %s" % (index, name)
+
+
+def check_corner_peak(frame, case):
+    constants = frame.constants
+    terrain = case.terrain.astype(np.int64)
+    peak = int(terrain[56:63, 56:64].max())
+    blocks = model.block_maximum(case.terrain)
+    assert blocks[0:2, 1].max() < peak, "blocks (1, 0) and (1, 1) see the peak"
+
+    # A step of 8 posts of depth needs the block maximum below the ray, as
+    # a clearance step is at most 4. Every one here lies below the peak.
+    long_steps = 0
+    for eye, dx, dy in zip(frame.descriptors.eye, frame.descriptors.dx,
+                           frame.descriptors.dy):
+        for step in model.march_ray(case.terrain, constants, int(eye),
+                                    int(dx), int(dy)):
+            if (step.x >> 21) == 1 and (step.y >> 21) <= 1 \
+                    and step.exponent == 7:
+                far = (constants.he + ((step.slope * step.r) >> 12)
+                       + (min(step.slope, 0) >> 5))
+                assert far < peak << 4, "a long step passes over the peak"
+                long_steps += 1
+    assert long_steps >= 500, "few 8-post steps in blocks (1, 0) and (1, 1)"
 
 
 # ----------------------------------------------------------------- writing ----

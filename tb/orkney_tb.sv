@@ -1270,9 +1270,10 @@ module orkney_tb;
     check_quiet(1000);
   endtask
 
-  // rst_n alone with the pixel chain backed up, then eyes at the south edge
+  // rst_n alone with the pixel chain backed up, eyes at the south edge, then
+  // at the south-west corner below the window's peak
   task automatic test_south_edge();
-    watchdog_cycles = 500_000;
+    watchdog_cycles = 900_000;
     power_up();
     load_case(0, "south_edge");
     program_case(0);
@@ -1298,6 +1299,14 @@ module orkney_tb;
     frame_begin_cycle = cycle;
     wait_frames(1);
     finish_frame_checks(0, 1'b0, 1'b1);
+
+    // Long steps in blocks (1, 0) and (1, 1) under the peak of block (7, 7)
+    load_case(1, "corner_peak");
+    program_case(1);
+    expect_frame(1, next_phase());
+    offer_pose(1);
+    wait_frames(2);
+    finish_frame_checks(1, 1'b0, 1'b1);
   endtask
 
   // Long steps past the block maximum across walls of tall posts, in
