@@ -24,18 +24,16 @@ signal that crosses a partition edge leaves a flop and is captured by a flop
 flop-to-flop path across a channel of 39.84 um, under the specification's
 limit of 40 um. Flat timing of the top and the four partitions with
 extracted parasitics meets setup and hold on all 18 hops, in both modes at
-both corners (orkney run 52). The least hop slack is 2.812 ns for setup, at
+both corners (orkney run 53). The least hop slack is 2.838 ns for setup, at
 the slow corner on the pixel chain from ``u_march3`` into the top, and
-0.355 ns for hold, at the fast corner on the refill chain from the top into
+0.360 ns for hold, at the fast corner on the refill chain from the top into
 ``u_march0``.
 
-The block is signed off as Release 1.1. This document gives the figures of
-the Release 1.2 candidate (commit 7142a42), whose runs are march run 22 for
-the partition and orkney run 52 for the top. Both levels gave SIGNOFF PASS
-with the release bars, and every one of the project's own checks passed
-but the strict antenna check, which finds one partition net over its ratio
-(section 8). The build was made stage by stage in one build folder, not by
-one clean ``make signoff`` of that commit. The clock trunk runs on TopMetal1
+The block is signed off as Release 1.2 (commit 6b9921c), whose runs are
+march run 23 for the partition and orkney run 53 for the top, made by one
+``make signoff`` with the release bars from an empty build folder. Both
+levels gave SIGNOFF PASS, and every one of the project's own checks passed
+(section 8). The clock trunk runs on TopMetal1
 and TopMetal2 (section 5.6). The figures here carry the run that made them.
 Floorplan figures that did not change since Release 1.0 carry its runs
 (march run 11 and orkney run 35).
@@ -412,10 +410,10 @@ its measured drop.
 =========  =======  ==========================  =================================================
 Level      Share    Measured                    Conditions
 =========  =======  ==========================  =================================================
-Partition  2.0%     0.065% (0.78 mV)            march run 22, sign-off, VDD, ideal supply at its
+Partition  2.0%     0.065% (0.78 mV)            march run 23, sign-off, VDD, ideal supply at its
                                                 TopMetal1 pins
-Top        1.0%     0.80% (9.60 mV), estimate   orkney run 52, sign-off, VDD, each partition as
-                                                its abstract drawing 52.8 mW (march run 22),
+Top        1.0%     0.80% (9.60 mV), estimate   orkney run 53, sign-off, VDD, each partition as
+                                                its abstract drawing 52.8 mW (march run 23),
                                                 supply at both ends of every TopMetal2 strap
 =========  =======  ==========================  =================================================
 
@@ -442,17 +440,17 @@ must feed both ends.
 ``clk`` enters at the middle of the south edge (section 3.2) and is timed
 with an ``sg13g2_buf_4`` driving it. The figures that the chip's tree must
 meet are given in the next table, from the tap report on the routed top
-and partition with extracted parasitics (orkney run 52, on march run 22).
+and partition with extracted parasitics (orkney run 53, on march run 23).
 
 ==============================  ==================  ==================  ==========
 Figure                          Slow                Fast                Limit
 ==============================  ==================  ==================  ==========
-Tap arrival at the partitions   1.176 to 1.181 ns   0.537 to 0.540 ns
-Tap spread                      6 ps                2 ps                100 ps
-Insertion delay, latest flop    4.694 ns            2.108 ns            5.1 ns
-Skew over all flops             0.547 ns            0.238 ns            0.7 ns
-Partitions' registers           4.221 to 4.524 ns   1.933 to 2.060 ns
-Top's registers                 4.147 to 4.694 ns   1.869 to 2.108 ns
+Tap arrival at the partitions   1.173 to 1.180 ns   0.537 to 0.539 ns
+Tap spread                      6 ps                3 ps                100 ps
+Insertion delay, latest flop    4.682 ns            2.113 ns            5.1 ns
+Skew over all flops             0.693 ns            0.277 ns            0.7 ns
+Partitions' registers           4.220 to 4.525 ns   1.932 to 2.061 ns
+Top's registers                 3.989 to 4.682 ns   1.836 to 2.113 ns
 ==============================  ==================  ==================  ==========
 
 The whole report of that run is kept with the run records
@@ -463,8 +461,10 @@ In orkney run 32 the 32 registers behind the split copy of one clock gate
 timing ECO now removes delay stages from every top branch whose latest
 register arrives after the earliest top register plus 0.65 ns, at most
 5.05 ns, on the extracted routed top (four branches in orkney run 35, none
-in orkney runs 44 and 51). The top registers of orkney run 52 span 4.147 to
-4.694 ns. The
+in orkney runs 44 and 51, three in orkney run 53). The top registers of
+orkney run 53 span 3.989 to 4.682 ns, 7 ps under the skew limit, because
+the trim's session read the earliest at 4.027 ns and the finished layout
+reads it 38 ps earlier. The
 top's tree is balanced to a target of about 4.4 ns at the slow corner,
 which is the tap arrival plus the partition's register mean of 3.077 ns
 (march run 11). The tap report reads the flow's nominal extraction; the
@@ -744,16 +744,16 @@ at the typical corner only. The SRAM's fast view is
 characterized at -55 C, not at the cells' -40 C.
 
 The checks behind this document come from the build of Release 1.2,
-march run 22 and orkney run 52, made from an empty build folder by
-``make`` stage by stage. The sign-off ran at both levels with the release
-bars, and ``make checks`` beside the top's sign-off, with the results
-listed in the next table.
+march run 23 and orkney run 53, made from an empty build folder by one
+``make signoff NUM_CORES=10 SIGNOFF_FLAGS=--release``. The sign-off ran at
+both levels with the release bars, and ``make checks`` beside the top's
+sign-off, with the results listed in the next table.
 
 ==========================================  ======  ====================================================
 Check                                       Result  Figures
 ==========================================  ======  ====================================================
-Sign-off of ``march`` (march run 22)        PASS    30 checks passed, 4 not applicable
-Sign-off of ``orkney`` (orkney run 52)      PASS    31 checks passed, 3 not applicable
+Sign-off of ``march`` (march run 23)        PASS    30 checks passed, 4 not applicable
+Sign-off of ``orkney`` (orkney run 53)      PASS    31 checks passed, 3 not applicable
 Scan shift, partition                       PASS    4 chains, 3,770 cycles at 40 ns, no error
 Scan shift, block                           PASS    20 chains, 3,770 cycles at 40 ns, no error
 Four-state reset simulation                 PASS    every control output known from the first cycle
@@ -761,23 +761,21 @@ Four-state reset simulation                 PASS    every control output known f
 Tap report                                  PASS    figures of section 5.1
 Core flops read by the register domain      PASS    10 of 10 flop groups reset with synchronized
                                                     assertion (``make status-resets``)
-Flat timing, func and shift, slow and fast  PASS    all 18 hops, worst setup +0.144 ns (func slow),
-                                                    worst hold +0.034 ns (fast)
-Hold-buffer share of cell area              PASS    8.74% in the partition, 7.03% in the top,
+Flat timing, func and shift, slow and fast  PASS    all 18 hops, worst setup +0.201 ns (func slow),
+                                                    worst hold +0.043 ns (fast)
+Hold-buffer share of cell area              PASS    8.74% in the partition, 7.06% in the top,
                                                     limit 10%
 Utilization and channels                    PASS    every channel at most 40 um
 Top routing layers                          PASS    signals at or below Metal5 and off the partitions,
-                                                    trunk 95.4% on TopMetal1 and TopMetal2
-Strict antenna check of the merged GDS      FAIL    8 nets over 200, one over 220: ``net27920`` of each
-                                                    partition at bank 1's ``A_ADDR<1>``, 252.2
+                                                    trunk 95.6% on TopMetal1 and TopMetal2
+Strict antenna check of the merged GDS      PASS    one net over 200 and none over 220: ``net8547`` of
+                                                    each partition, at 200.2
 ==========================================  ======  ====================================================
 
 The checks not applicable were ``frozen``, ``rebuilt`` and ``faults`` at
 both levels, and ``levels`` in the partition, which contains no hardened
-block. The worst flat hold of +0.034 ns is on an AXI4-Lite input
-(``s_axil_awaddr[7]`` to ``u_registers.aw_addr_q[7]``), where flat timing
-takes the budget from the mean clock arrival of every register of both
-levels.
+block. The worst flat hold of +0.043 ns lies in the pixel output's record
+queue (``u_pixels.u_records.entries_q[59][6]`` to ``entries_q[58][6]``).
 The block has not been placed in a chip, and the chip's tree has not been
 timed against it.
 
@@ -812,5 +810,5 @@ File                          Content
 ============================  ========================================================================
 
 The manifest names the runs whose databases the views come from. The views
-of Release 1.2 come from march run 22 and orkney run 52, the runs whose
+of Release 1.2 come from march run 23 and orkney run 53, the runs whose
 figures this document gives.

@@ -64,13 +64,18 @@ through its first finish, whose sign-off found a clock-gate copy without a
 clock and one slew over the limit. Run 52 is the same build continued
 through the new last ECO pass.
 
+March run 23 and orkney run 53 are the build of Release 1.2, one
+``make signoff`` with the release bars from an empty build folder
+(release_1_2.rst), with the SRAM abstract copy that cured the strict
+antenna miss.
+
 Bench run 7 (bench_07_corner_peak.rst) answers partition mutant 28 of the
-candidate's sources with a new bench case, ``corner_peak``.
+release's sources with a new bench case, ``corner_peak``.
 
 The worst sign-off paths of each mode and corner in the Release 1.2 runs
 (worst_paths_march.txt, worst_paths_orkney.txt), the pictures of the
 placed levels (march.png, orkney.png, from earlier runs) and of the routed
-top (orkney_routed.png, orkney run 52) are in this folder as well.
+top (orkney_routed.png, orkney run 53) are in this folder as well.
 
 RTL freeze
 ==========

@@ -65,3 +65,5 @@ orkney_50,orkney,6_final trial,0.132,0.000,0.034,0,0,790480,orkney_49_top_diodes
 march_22,march,6_final,0.165,0.000,0.092,0,0,1081820,march_22_orkney_51.rst
 orkney_51,orkney,6_final,0.155,0.000,0.087,0,0,791621,march_22_orkney_51.rst
 orkney_52,orkney,6_final,0.132,0.000,0.065,0,0,791819,march_22_orkney_51.rst
+march_23,march,6_final,0.232,0.000,0.087,0,0,1081812,release_1_2.rst
+orkney_53,orkney,6_final,0.198,0.000,0.079,0,0,792378,release_1_2.rst

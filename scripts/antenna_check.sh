@@ -19,12 +19,11 @@ threads=${NUM_CORES:-4}
 time_limit=${ANTENNA_TIME_LIMIT:-7200}
 ratio_limit=200
 
-# The strict deck reads a ratio up to 10% above the kit's limit on nets
-# into SRAM inputs, where OpenROAD's check, which takes the SRAM's own
-# antenna model from its LEF, passes them (201 to 211 in Release 1.1). The
-# sign-off command's guidance for this deck ('closing', section
-# ihp-sg13g2) lets a ratio up to 220 stand. Every marker over 200 is
-# listed, and one over 220, or of a rule without a ratio, fails.
+# The strict deck reads a few cell inputs slightly above the kit's limit
+# where OpenROAD's check passes them (200.2 in the build of Release 1.2,
+# up to 203.7 before), and the sign-off command's guidance for this deck
+# lets a ratio up to 220 stand. Every marker over 200 is listed, and one
+# over 220, or of a rule without a ratio, fails.
 fail_limit=220
 python=${PYTHON_EXE:-python3}
 helper=scripts/antenna_markers.py
