@@ -110,8 +110,11 @@ which rebuilt both levels from the RTL to GDS with their ECO stages, ran
 the partition's sign-off while the top was built, and then the top's
 sign-off beside `make checks`, from 22:42 UTC on 26 December to 04:25 UTC
 on 27 December (5 h 43 min). The `record` check passed at both levels against
-runs/signoff.csv as committed. runs/release_1_2.rst gives the figures and
-what the release leaves open.
+runs/signoff.csv as committed. `make handoff NUM_CORES=6
+HANDOFF_RUN_MARCH=march_23 HANDOFF_RUN_ORKNEY=orkney_53` then wrote the 27
+views and the manifest from the same build folder, with commit 6b9921c
+marked clean. runs/release_1_2.rst gives the figures and what the release
+leaves open.
 
 ## Using it
 
