@@ -35,10 +35,11 @@ first time from an empty folder:
   router's check named exactly the five SRAM nets that the strict deck had
   put over 200 (202.7 to 252.2) and no other.
 
-In march run 23 the router's repair at global route inserted 69 diodes and
-28 jumpers in three rounds and ended with no violation, and the strict deck run on the
-partition's GDS alone (20 min, 2 threads) found one gate over 200, an
-``sg13g2_buf`` input at 200.2, and no SRAM input over 200.
+In march run 23 the router's repair at global route inserted 69 diodes
+and 28 jumpers in three rounds and ended with no violation. The strict
+deck, run on the partition's GDS alone (20 min, 2 threads), found one gate
+over 200, the input of the hold buffer ``hold32198`` at 200.2, and no SRAM
+input over 200.
 
 Sign-off
 ========
