@@ -55,7 +55,7 @@ uniform 1 to 1,024  7   335,342    335,342    0.00 %
                     12  333,843    333,843    0.00 %
 ==================  ==  =========  =========  ========
 
-The ``terrain_b`` frame with a 1,024-step limit changes by at most +0.09 %.
+The ``terrain_b`` frame with a 1,024-step limit changes by -0.01 % to +0.04 %.
 On uniform lengths at N = 10 the quota moves the frame from 0.91 % to 3.10 %
 over the specification's frame-time formula, although every partition then
 gets 640 rays. With uneven lengths equal ray counts are not equal work, and
