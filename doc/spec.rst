@@ -626,14 +626,14 @@ counts include the buffers that the floorplan removes.
 ================  ========  ============  ===============
 Level             Estimate  Synthesized   Without buffers
 ================  ========  ============  ===============
-Partition         17,000    45,848        37,650
-Top, own cells    12,000    18,695        17,111
-Unique logic      29,000    64,543        54,761
-Design as placed  80,000    202,087       167,711
+Partition         17,000    46,361        38,139
+Top, own cells    12,000    18,953        17,354
+Unique logic      29,000    65,314        55,493
+Design as placed  80,000    204,397       169,910
 ================  ========  ============  ===============
 
-The partition's netlist is that of march run 9, and the top's has 35 cells
-more than orkney run 32. The unique logic is about 2.2 times the estimate,
+The netlists are those of march run 23 and orkney run 53, whose RTL is that
+of the current commit. The unique logic is about 2.3 times the estimate,
 because most of it works per step rather than per slot, and ``RAYS`` changes the partition by about 2% of its
 compute core per slot. ``RAYS`` stays at 8. The measurements and the
 workload at other sizes are recorded in the size record of the Orkney-SVR
