@@ -137,8 +137,8 @@ constraints that match nothing, illegal macros, unconnected supplies),
 levels. The bench's coverage and mutants at both levels run beside the
 flow. From a clean clone on 3 threads, with an empty HOME, it passed 9 of
 9 parts in 27.6 minutes at commit 6b9921c and in 22.9 minutes at commit
-46a8c6f, each beside the release build on the same machine, and in 19.1
-minutes at commit 9bd72c6 alone. Other targets: `make cases`, `make bench`, `make synth`,
+46a8c6f, each beside the release build on the same machine, and in 18.6
+minutes at commit adb352f alone. Other targets: `make cases`, `make bench`, `make synth`,
 `make place`, `make cts`, `make route`, `make finish`, `make early`,
 `make check-floorplan`, `make checks` (the project's own sign-off scripts:
 scan shift, four-state reset, status resets, tap report, flat timing, hold-buffer share,
